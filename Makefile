@@ -1,0 +1,58 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+RTL := $(shell python3 scripts/design_files.py rtl)
+BENCH := $(shell python3 scripts/design_files.py bench)
+SIM_MODELS := sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_R.v
+SIGNOFF_CONFIG := signoff/fle.toml
+
+.PHONY: all rtl-gen lint bench model ci check early signoff clean
+
+all: place
+
+# RTL
+rtl-gen:
+	python3 scripts/gen_h3.py rtl/fle_h3_pkg.sv
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module fle_top $(RTL) $(SIM_MODELS)
+
+# BENCH
+build/bench/Vfle_tb: $(RTL) $(BENCH) $(SIM_MODELS)
+	mkdir -p build/bench
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module fle_tb -Mdir build/bench/obj $(SIM_MODELS) $(RTL) $(BENCH) -o ../Vfle_tb >build/bench/build.log 2>&1 \
+		|| { tail -30 build/bench/build.log; exit 1; }
+
+bench: build/bench/Vfle_tb
+	@status=0; \
+	while read -r run; do \
+		name=$$(echo $$run | tr -d '+' | tr ' =' ',_'); \
+		start=$$(date +%s.%N); \
+		build/bench/Vfle_tb $$run +period_ns=0.8333 >build/bench/$$name.log 2>&1; \
+		last=$$(tail -1 build/bench/$$name.log); \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		printf '%-28s %6.1f s  %s\n' "$$run" $$seconds "$$last"; \
+		[ "$$last" = "BENCH PASS" ] || status=1; \
+	done < <(python3 scripts/design_files.py runs); \
+	exit $$status
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model model
+
+# FLOW
+include flow/flow.mk
+
+# SIGN-OFF
+check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: build/fle/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/fle/3_place.odb
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf build/bench build/fle

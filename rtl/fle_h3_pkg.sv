@@ -1,0 +1,44 @@
+// H3 matrices of the four ways, written by scripts/gen_h3.py; do not edit.
+package fle_h3_pkg;
+
+  // index bit b of way w is the parity of key & H3_ROW[w][b]
+  localparam logic [3:0][8:0][103:0] H3_ROW = {
+    104'hac275cb2990f460b53915348de,
+    104'h26824c29181bd7a119fb256759,
+    104'ha0f80283bf4755216a7b207099,
+    104'h4490964817165e788332fbc32e,
+    104'h88c5d5a3fac9fa398205db6cfb,
+    104'hbe5ea8da164c0220eaa5370c01,
+    104'h76561b0cf18829c6e7f61345d3,
+    104'hd583f5328651a328ef83954b62,
+    104'he41d1505537ab46bcf1fa7f7ff,
+    104'h516ae1350b7595c21f60afa19c,
+    104'h8621244b81e3358cdf49267e8d,
+    104'h85d241b4cd3f2b06c499c05dcb,
+    104'hb4dc2087fff61db164f8d34da8,
+    104'h09ef5aa9f46d94e74773052a3c,
+    104'he164c5842fef278abfa3d4eb05,
+    104'h8a367ab36c18fb05f7bab79cc9,
+    104'hadf5176580c4bddadefeb8163a,
+    104'h5d55f095dc72e09d7e73b52687,
+    104'hfc978d387352f40db699f49456,
+    104'ha99d6a258dc60a4eb8bf58516c,
+    104'h88f99a7c5981bc1c7d1cfa04ba,
+    104'hf8aef0e6158484044f1684d6b6,
+    104'had3f294b517d0632b1e24228b2,
+    104'h3ad22c41666f84e61e4962d68e,
+    104'h54383778322206d2e1819f9a6a,
+    104'h705d93c7aa044a8204eeff52f7,
+    104'h33a8e0c554cf5061b690cfa5c4,
+    104'he22667d532b70037f4f9d83d86,
+    104'h4566908bb6d410cb53007e2ddd,
+    104'hfc5e879bdd38d4fecdd57e3fae,
+    104'h6a27d715b48ba6618a49f9386c,
+    104'h08b1261f5cde0949f8b19d9a1c,
+    104'h1061ad8e2c33e7b6e303c65cbc,
+    104'hdfae4db31d7f5775e3d6072dba,
+    104'h490845cec19dcb6f09e40b226a,
+    104'h42d9cfb7dbfee1bb83c263b3e9
+  };
+
+endpackage

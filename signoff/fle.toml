@@ -1,0 +1,51 @@
+include = "signoff/fle.limits.toml"
+design = "design.json"
+
+# axi_clk is clk divided by two outside the block, delivered with matched arrivals
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/fle/base/1_synth.v"
+odb = "build/fle/$rev/final.odb"
+gds = "build/fle/$rev/final.gds"
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fle_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fle_shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "chip resets, asserted and released through two-flop synchronizers in their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives reset directly"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement; the RTL holds the scan ports with outputs tied low"
+
+# POWER
+[power]
+workload = "test=workload"
