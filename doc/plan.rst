@@ -1,0 +1,611 @@
+Zaragoza-FLE specification
+==========================
+
+Zaragoza-FLE learns flows for one 400 Gb/s pipeline of the switch. Every lookup hashes the IPv4
+5-tuple four ways and searches a four-way cuckoo table, an 8-entry stash and the recirculation
+queue, and returns the flow ID of a hit. A miss leaves its key in the pending-key filter. The
+insert engine then places the key with a free flow ID from the counter block, and moves older
+entries into the recirculation queue when every candidate bucket is full. Software inserts,
+deletes and reads entries over AXI4-Lite.
+
+The block is hardened flat in ASAP7 at 1.2 GHz as level ``fle`` with top module ``fle_top``. We
+plan about 50,000 placed cells and eight ``fakeram_256x128`` SRAMs in an L-shaped outline whose
+north-east quarter is left to the pipeline's header delay buffer.
+
+What is seen at the ports and registers, with every race between requests, is specified in
+doc/interface.rst. The credit links follow "Mise en oeuvre de techniques de demonstration
+automatique pour la verification formelle des NoCs" (A. Helmy, 2010), section 2.5 "Controle de
+flux par credit".
+
+Status
+------
+
+No run has been made yet. The floorplan below is a first outline, to be resized at RTL freeze
+from the measured area. An RTL-freeze note will then update the sections Floorplan, Area and
+utilization, and the choice of ``RECIRC_DEPTH``. Measured figures are recorded in runs/ and in the
+README, not here.
+
+Table and word
+--------------
+
+The table has four ways of 512 buckets. Each way is two SRAMs, bank 0 and bank 1, of 256 words of
+128 bits.
+
+=========  ==================================================================================
+Bits       Field
+=========  ==================================================================================
+127        valid
+126:124    age, the EPOCH value at the entry's first commit (moves keep it)
+123:104    flow ID
+103:0      key: source IP 103:72, destination IP 71:40, source port 39:24, destination port
+           23:8, protocol 7:0
+=========  ==================================================================================
+
+Only the valid bit marks a bucket as used, because the all-zero key is a legal key. The clear
+sweep and a delete write an all-zero word.
+
+A key is in exactly one place at any clock edge: a table bucket, a stash entry or a queue entry.
+A pending key is in none of them, so a lookup of it misses.
+
+Hash
+----
+
+Each way w has its own H3 hash, a fixed 9 x 104 matrix over GF(2). Index bit b of way w is the
+parity of ``key & H3_ROW[w][b]``. Index bit 8 selects the bank and bits 7:0 are the SRAM address.
+Only the selected bank gets ``ce``.
+
+The matrices come from one generator. scripts/gen_h3.py writes package ``fle_h3_pkg``
+(rtl/fle_h3_pkg.sv) from a fixed seed, and the RTL and the testbench's reference model both
+import that package, so they cannot disagree about an index. The package is committed and is only
+ever rewritten by the generator::
+
+    python3 scripts/gen_h3.py rtl/fle_h3_pkg.sv
+
+Note that H3 is linear, so the all-zero key has index 0 in every way.
+
+The rows are random, so each holds about 52 ones and each key bit feeds about 18 of the 36 parity
+trees. The hash unit is therefore one stage of six two-input XOR levels after a fanout of about
+18.
+
+Slots
+-----
+
+Core edges are numbered from the release of the core reset. Edge 0 is the first ``clk`` edge at
+which the core acts, as defined in doc/interface.rst.
+
+* Even edges are lookup slots, at which the SRAMs sample a lookup's address.
+* Odd edges are maintenance slots. Edges 4k+1 are read slots and edges 4k+3 are write slots, so
+  one maintenance pass starts every four cycles.
+
+A pass is a step of the clear sweep, a software delete or table read, a move, a new insert (from a
+lookup miss or a software insert) or a stash retry.
+
+After every core reset the clear sweep writes an all-zero word at one address of all eight SRAMs
+in each maintenance slot, read and write slots alike. It writes the 256 addresses in 256 slots
+and ends 512 cycles after the release. While it runs, a lookup treats every bucket that the sweep
+has not yet written as empty, and no other pass starts. Every lookup during the sweep therefore
+misses, and its key waits in the filter.
+
+Lookup pipeline
+---------------
+
+A request may arrive in any cycle, and two accepted requests are at least two cycles apart. A
+request is in phase when its SRAM read can fall on the even edge three cycles later, which is the
+case for a request sampled at an odd edge. An off-phase request waits one cycle in an alignment
+register. Cycle 0 is the cycle in which ``req_valid`` is high, and each row is the register loaded
+at the end of that cycle.
+
+=====  ================  ====================================================================
+Cycle  Place             Work
+=====  ================  ====================================================================
+0      south port        request register (an off-phase request waits here one more cycle)
+1      hash unit         four indices, key and tag
+2      tile bus          key and index reach each way tile
+3      tiles, center     SRAM address sampled at the end of the cycle, stash and queue compared
+                         with the key in the same cycle
+4      tiles             read data, bank select and key compare, then hit, valid and flow ID
+                         registered in the channel
+5      center            way results return, hit select over ways, stash and queue
+6      south port        result register drives ``res_*``
+=====  ================  ====================================================================
+
+``res_valid`` is high exactly 7 cycles after ``req_valid`` for an in-phase request and 8 cycles
+after it for an off-phase one, within the 8 cycles allowed by the header delay buffer.
+
+The compare sits in the way tiles, so only hit, valid and flow ID (22 bits a way) return to the
+center. The read, the bank select and the compare share cycle 4 because the SRAM clock arrives
+ahead of the channel's flops (see Clock trees).
+
+A lookup is consistent because the stash and queue compare sees exactly the state that the SRAM
+read sees. We call this the commit edge rule:
+
+* The queue, the stash and the filter change at the edge at which the SRAM samples the commit's
+  write, never at the edge at which the write is issued. A pass that writes no SRAM changes them
+  at the write slot where its commit would fall.
+* A lookup whose SRAM read is at edge s sees every commit at an edge before s and none after it.
+  Commits fall on odd edges and lookup reads on even ones, so there is no tie.
+* The flow ID of a stash or queue match is read in cycle 4 from the registered match vector,
+  before the next commit edge can change the entries.
+
+A lookup never changes an entry that it hits.
+
+Insert engine
+-------------
+
+A pass reads the four candidate buckets of its key at a read slot r, decides at the center, and
+commits at the write slot r+6. Passes decide in the order they start, and each decision falls
+after the commit of the pass before (at r+2). That commit is the only write between a pass's read
+and its decision, so one forwarding register (way, index, word) holding the last commit gives
+every pass the current state of its buckets. This holds only because a commit never waits.
+
+Reservations
+~~~~~~~~~~~~
+
+A pass starts only when everything that its commit may need is reserved for it.
+
+==============================  ===============================================================
+Pass                            Reserved when it starts
+==============================  ===============================================================
+new insert from a lookup miss   a free ID, a queue entry and a notify slot
+new insert from software        a queue entry and a notify slot
+move at count 1 to 7            nothing beyond its own queue entry, which its victim takes
+move at count 8                 a notify slot, and a stash entry if one is free
+stash retry                     nothing
+software delete                 a notify slot
+table read, sweep step          nothing
+==============================  ===============================================================
+
+Reserved IDs never exceed the IDs held in the free-ID FIFO, and reserved notify slots never exceed
+the free slots of the notify FIFO. A new insert's ID is reserved when its pass starts and popped
+from the FIFO at its commit. A reservation that the decision does not use is released at the
+commit edge.
+
+Decision
+~~~~~~~~
+
+The decision takes the first of these that applies:
+
+#. The key of a new insert is already in a way, the stash or the queue. Nothing is written, the
+   filter entry leaves and every reservation is released. A software insert completes as PRESENT.
+#. A candidate bucket is empty. The entry is written into the empty bucket of the lowest way.
+#. The entry is a move at count 8. It parks in the reserved stash entry and is counted in
+   STASHED, or without one it is dropped, notified as DROPPED and counted in FAILED.
+#. Otherwise the entry is written over the victim, and the victim enters the queue with the
+   entry's move count plus one. A new insert has count 0, so a chain displaces at most eight
+   victims.
+
+A stash retry takes only the second rule and otherwise leaves its entry in the stash. A delete
+finds the key in a way, the stash or the queue, writes an all-zero word into its bucket or frees
+its entry, and notifies DELETED with the deleted flow ID. A table read returns the stored word of
+one bucket.
+
+Every commit of a new entry, from a lookup miss or from software, notifies LEARNED with its flow
+ID, and its age is the EPOCH value that the core holds at the commit edge.
+
+Victim choice
+~~~~~~~~~~~~~
+
+The victim way is chosen when the pass starts, before its read. A 2-bit counter is 0 after a core
+reset and advances by one after the start of every pass that may displace (new inserts and moves
+at count 1 to 7). A new insert takes the counter's value as its victim way. A move of an entry
+that was displaced from way s takes the counter's value, or that value plus one modulo 4 when the
+value equals s.
+
+Allocation tags
+~~~~~~~~~~~~~~~
+
+Every filter, queue and stash entry has an allocation tag that changes each time the entry is
+claimed. A pass carries its source entry and that entry's tag, and commits only if the entry
+still holds the same allocation. A delete of an entry whose pass is in flight therefore cancels
+the pass, even when the freed entry has been claimed again. A cancelled pass writes nothing,
+notifies nothing and releases its reservations.
+
+Priority of the maintenance slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each read slot the first eligible pass in this list starts:
+
+#. the clear sweep
+#. a software delete or table read
+#. a move, while the queue holds more than ``RECIRC_DEPTH``/2 entries
+#. a new insert, from the oldest filter entry whose reservations can be met
+#. a move, from the oldest queue entry whose reservations can be met
+#. a stash retry, taking the stash entries in turn, only into an empty bucket
+
+A software entry needs no free ID, so it starts ahead of older misses that wait for one. Without
+this a software insert could wait behind misses for an ID that only a delete would free. The
+half-full rule holds for every depth from 8 to 14. A slot with nothing eligible stays idle.
+
+Pending-key filter
+------------------
+
+The filter has sixteen entries. Each holds a key, its origin (lookup or software), the software
+flow ID, whether its pass has started and its allocation tag. Lookup misses reach the filter at
+even edges, two edges after their SRAM read, and software commands at odd edges, so the two never
+arrive together. Every arrival is compared with all sixteen entries and claims a free one in the
+same cycle.
+
+=================  ===================================  =================  ====================
+Arrival            Matches a pending entry              No match, room     No match, full
+=================  ===================================  =================  ====================
+lookup miss        dropped, counted in MISS_REPEAT      claims an entry    dropped, counted in
+                                                                           MISS_FULL
+software insert    pass not started: takes the entry    claims an entry    completes at once as
+                   over with its own flow ID. Pass                         RETRY
+                   started: waits for the commit and
+                   completes as PRESENT
+software delete    pass not started: removes the        runs a delete      runs a delete pass
+                   entry, DONE, no notify. Pass         pass
+                   started: waits for the commit, then
+                   runs a delete pass
+=================  ===================================  =================  ====================
+
+A software insert on a full filter is never held, so that the command path stays free for the
+deletes that free IDs. A pass that starts at the edge at which a software insert matches its
+entry counts as started. An entry leaves the filter at its pass's commit edge.
+
+A software insert's presence check is made by its pass. A software insert of a key that is
+already in the table therefore completes as RETRY, not PRESENT, when the filter is full.
+
+Credit links
+------------
+
+Both credit links run in the core domain and follow the credit-based flow control of the cited
+section 2.5. The receiver grants one credit for every free place in its buffer, and the sender
+spends one credit for each word and stops at zero.
+
+* Free-ID supply (``fid_*``). The counter block sends one flow ID a word, and only with a credit.
+  The engine's free-ID FIFO holds 8 IDs and returns one credit for each ID popped.
+* Learn notify (``ntf_*``). The engine sends one word for each LEARNED, DROPPED or DELETED event,
+  and only with a credit. The notify FIFO holds 8 words, and the engine counts up to 15
+  outstanding credits.
+
+Both ends of each link belong to the core reset. The chip resets the counter block's ends with
+``rst_n`` and releases them within 4 core cycles of the engine. Every receiver grants its buffer
+depth, one credit a cycle, starting 8 cycles after its own release, and every sender's count
+starts at zero. A grant therefore reaches a sender that has been out of reset for at least 4
+cycles, and after any reset the credits in the system equal the free buffer places. The cycle
+rules are in doc/interface.rst.
+
+AXI4-Lite
+---------
+
+Software reaches the engine through a 32-bit AXI4-Lite slave with 12-bit addresses. It writes the
+104-bit key in four registers (and a flow ID or a location) before it writes COMMAND, and then
+polls RESULT. The interface also holds EPOCH, STATUS, the last table word and ten event counters.
+The register map, the commands and every race between them are in doc/interface.rst.
+
+Module boundaries
+-----------------
+
+The AXI unit ``fle_axi_if`` runs on both clocks. It owns the AXI protocol, the AXI-domain
+registers (EPOCH, KEY0 to KEY3, FLOW_ID and LOCATION), the command handshake between the clocks
+on both sides, the read mux and the SLVERR rules. The core sees a command as one cycle of
+``cmd_valid`` with its operands stable until the result, and returns ``cmd_busy``,
+``cmd_status``, ``cmd_word`` and ``status_word`` as levels.
+
+=======================  =========================================================================
+Module                   Contents
+=======================  =========================================================================
+``fle_axi_if``           AXI protocol, AXI-domain registers, command handshake, read mux
+``fle_fid_rx``           free-ID FIFO and its credits
+``fle_ntf_tx``           notify FIFO, credit count and port flops
+``fle_counters``         ten 32-bit event counters in map order, fed by one-cycle pulses
+``fle_sram``             wrapper of ``fakeram_256x128``, read valid the cycle after a ``ce`` cycle
+``fle_clock_gate``       wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+``fle_reset_sync``       two plain flops, active-high output, bypassed in ``test_mode``
+=======================  =========================================================================
+
+The core keeps its own reservation counts against the ``count`` of ``fle_fid_rx`` and the
+``free_slots`` of ``fle_ntf_tx``. Every input port is registered in its first stage and every
+output port is driven straight from a flop.
+
+A read of an SRAM address in the cycle of a write to it returns the old word. Reads are valid
+only in the cycle after a ``ce`` cycle, because the macro's read data is unknown without ``ce``.
+
+Clocks
+------
+
+``clk`` is the core clock at 1.2 GHz (833.3 ps). ``axi_clk`` runs at 600 MHz (1,666.6 ps) and is
+divided from the core clock outside the block, so every ``axi_clk`` rising edge is a ``clk``
+rising edge at the ports. Both enter on the west edge with matched arrivals.
+
+The chip must keep the skew between ``clk`` and ``axi_clk`` at the block's ports within 15 ps.
+The constraints add these 15 ps to the uncertainty between the two clocks in both directions, so
+a crossing is timed with 40 ps for setup and 23 ps for hold. Every crossing is timed as one core
+period, which is what the two waveforms give with no exception.
+
+In shift mode both clock ports carry the 100 MHz scan clock.
+
+Resets
+------
+
+Each reset has a two-flop synchronizer of plain flops in its own domain, with no asynchronous
+clear, so its assertion and its release are both synchronized. Internal resets are active high
+and synchronous, because ASAP7 scan flops have no asynchronous reset. An asynchronous assertion
+reaching synchronous-reset flops could clear one side of a transfer between the clocks in the
+middle of a cycle and tear it. In ``test_mode`` the reset pin drives the internal reset directly,
+so that scan capture controls it. The synchronizer flops stay off the scan chains. The reset
+inputs are timed into their synchronizers with a maximum delay of one core period (833 ps).
+
+Lengths
+~~~~~~~
+
+``rst_n`` must be low for at least 16 ``clk`` cycles. The internal core reset follows the pin two
+cycles late and for as long, and the length has to span:
+
+* the synchronizer's own two flops (2 cycles),
+* the deepest pipeline, the 8 registers of an off-phase lookup (8 cycles), so that valid bits
+  may be cleared by flushing as well as by reset,
+* the command handshake, whose AXI side must see the core reset at two ``axi_clk`` edges, one to
+  answer owed responses with SLVERR and one to realign its toggle (4 cycles).
+
+That is 14 cycles. We round it up to 16 so that the length is also a whole number of ``axi_clk``
+cycles.
+
+``axi_rst_n`` must be low for at least 8 ``axi_clk`` cycles (16 ``clk`` cycles). It spans the
+synchronizer (2 ``axi_clk`` cycles) and the core side of the command handshake, which samples
+the AXI reset and realigns its toggle (2 ``axi_clk`` cycles). We set it to the core reset's 16
+``clk`` cycles so that the chip can drive both from one reset generator.
+
+Each reset alone and both together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* Core reset alone. Every core structure clears: the table by the sweep, the filter, queue and
+  stash, both link FIFOs and credit counts, the counters and WORD0 to WORD3. Every flow ID in the
+  table is forgotten, and the counter block rebuilds its free pool at the same reset. The AXI
+  interface keeps running. It holds ``s_axi_awready`` and ``s_axi_arready`` low while the core is
+  in reset, answers every transaction whose response is still owed with SLVERR, and RESULT shows
+  ABORTED for a command that was in progress.
+* AXI reset alone. The AXI interface and its registers (KEY0 to KEY3, FLOW_ID, LOCATION and EPOCH)
+  clear. A command that the core has already taken completes, with no AXI response. The core
+  keeps running, lookups and links included.
+* Both together. Everything clears, and the AXI ports accept again once both resets are released.
+
+The port behaviour around each reset, cycle by cycle, is in doc/interface.rst.
+
+Modes and test
+--------------
+
+========  ===============================  ===========  ==========
+Mode      Clocks                           test_mode    scan_en
+========  ===============================  ===========  ==========
+func      ``clk`` 1.2 GHz, ``axi_clk``     0            0
+          600 MHz
+shift     100 MHz scan clock on both       1            1
+========  ===============================  ===========  ==========
+
+We use full scan in eight chains (``scan_in[i]`` to ``scan_out[i]``), ordered by placement and
+balanced within 5%. The reset synchronizers and the SRAMs are not scanned. The clock gates take
+``scan_en`` as their test enable. Wherever a chain changes clock tree (core to AXI, AXI to core,
+or onto a gated branch with a large offset), a lockup latch clocked by the launching tree joins
+it. SDFH flops give inverted chains. ``scan_out`` is tied low in the RTL and scan insertion
+connects it.
+
+The flow's shift SDC leaves ``scan_en`` and ``test_mode`` free, because OpenSTA passes no edge
+through an ICG whose enable is held at 1 and the gated registers would otherwise get no hold
+repair. Sign-off holds both by case analysis.
+
+Floorplan
+---------
+
+The outline is an L in a 250 x 190 um box whose north-east quarter is notched out.
+
+=========================  ===================  =================================================
+Region                     Box (um)             Contents
+=========================  ===================  =================================================
+bounding box               0,0 to 250,190
+notch                      125,95 to 250,190    header delay buffer, no pins on its edges
+corner quarter             0,0 to 125,95        hash, lookup control, stash, queue, filter, insert
+                                                engine, counters
+south leg, east arm        125,0 to 235,95      way tiles 0 (near) and 1 (far), link interfaces in
+                                                a column at x 220 to 235
+strip                      235,0 to 250,95      no SRAM and no logic cell in the base revision,
+                                                only fill, taps, the east pins and their wires
+west leg, north arm        0,95 to 125,190      way tiles 2 and 3, AXI interface near the north
+                                                edge and the notch side
+=========================  ===================  =================================================
+
+A way tile is two SRAMs facing each other across a channel 12 um wide. The macro is 16.72 x 84 um
+with its pins on its west long edge. Bank 0 sits west of the channel and is mirrored (MY), and bank
+1 sits east of it in R0, so both pin edges face the channel. A tile is then 45.4 x 84 um. The
+channel holds the read registers, the bank select, the compare, the tile bus registers and the hold
+buffers of the SRAM inputs. Long buses fly over the SRAMs on M5 to M7. The victim word of a pass
+returns to the center on one 128-bit bus for each leg, merged at the tile nearer the corner.
+
+Pins are placed by side:
+
+* ``req_*`` and ``res_*`` (143 pins) on the corner quarter's south edge,
+* ``fid_*`` and ``ntf_*`` (68 pins) on the east edge at y 15 to 80,
+* ``s_axi_*`` (106 pins) on the north edge of the west leg at x 10 to 120,
+* clocks, resets and test ports (22 pins) on the west edge.
+
+The notch edges carry no pins. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M7, M8 and M9. Its block pins are the
+M9 straps. M5 straps cross every SRAM to reach its M4 supply pins.
+
+The static IR budget is 3% of the supply on each rail (VDD and VSS), 21 mV at the nominal 0.7 V,
+measured from the block's M9 pins with 6 mW for each SRAM (48 mW) plus the logic's power from the
+workload. A chip-level drop up to those pins adds on top of ours, so the 3% is the block's share
+alone. The chip must budget its own grid's drop separately.
+
+Clock trees
+-----------
+
+The ``clk`` and ``axi_clk`` trees are built and then balanced to each other, so that crossings see
+only the chip's 15 ps and what is left of the trees' difference, which timing reports with
+propagated clocks. The port registers of each clock stay within 30 ps of their clock's mean
+arrival.
+
+The SRAM clock pins are kept off the tool's macro tree and taken off their tile's register tree, so
+that they arrive about 50 ps ahead of the tile's flops at SS. This advance gives the read path that
+time and pays most of the SRAM's 50 ps input hold. It is made of buffers and halves at FF
+(BUFx4 is 49.8 ps at SS and 25.1 ps at FF), so we budget one or two HB1xp67 delay cells on each of
+the 1,104 SRAM inputs (eight macros of 128 data, 8 address, ``we`` and ``ce`` pins).
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV derates, 10% on the SRAMs, which have only a
+typical view. Hold is timed at SS and FF with 8 ps of uncertainty. At most 28% of the cells may be
+SLVT. Figures that rest on the SRAM's typical view (such as
+its 240 ps clock to output) are estimates.
+
+A logic stage between two flops of one tree has
+
+    (833 - 25 - 36 - 15) / 1.05 = 720 ps
+
+at SS, clock to output included, after 25 ps of setup uncertainty, about 36 ps of SDFHx1 setup,
+15 ps of derate on the unshared clock branches and the 5% cell derate. A crossing between ``clk``
+and ``axi_clk`` carries 40 ps of uncertainty instead, so it has (833 - 40 - 36 - 15) / 1.05 = 706
+ps.
+
+=====================  ==========================================================================
+Path                   Budget
+=====================  ==========================================================================
+hash                   one stage of 720 ps, six XOR levels after a fanout of about 18
+tile bus               one cycle for up to 200 um, buffered on M5 and M6
+SRAM read and compare  240 ps clock to output, bank select and the 104-bit compare, with the
+                       50 ps clock advance on top of the 720 ps
+filter                 compare of 16 x 104 bits and claim of a free entry in one stage
+=====================  ==========================================================================
+
+Port budgets count from the mean clock arrival at the port registers, which may lie 30 ps from it.
+The time left inside the block is the period less the outside delay, the setup uncertainty, the
+spread of 30 ps and, for an input, the flop's setup, divided by 1.05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 38 16
+
+   * - Ports
+     - Period (ps)
+     - Outside (ps)
+     - Inside
+     - Registers
+   * - ``req_*`` in
+     - 833
+     - 300
+     - (833 - 300 - 25 - 30 - 36) / 1.05 = 420 ps
+     - request register
+   * - ``res_*`` out
+     - 833
+     - 350
+     - (833 - 350 - 25 - 30) / 1.05 = 407 ps
+     - result register
+   * - ``fid_*`` in, ``ntf_credit``
+     - 833
+     - 400
+     - (833 - 400 - 25 - 30 - 36) / 1.05 = 325 ps
+     - east column
+   * - ``ntf_*`` out, ``fid_credit``
+     - 833
+     - 400
+     - (833 - 400 - 25 - 30) / 1.05 = 360 ps
+     - east column
+   * - ``s_axi_*`` in
+     - 1,667
+     - 750
+     - (1667 - 750 - 25 - 30 - 36) / 1.05 = 786 ps
+     - near the north edge
+   * - ``s_axi_*`` out
+     - 1,667
+     - 750
+     - (1667 - 750 - 25 - 30) / 1.05 = 820 ps
+     - near the north edge
+
+The AXI ports are timed against ``axi_clk`` at the boundary. Every budget leaves the inside path a
+port buffer and a wire, with no logic. The outside minimum delays are 0, so hold repair adds delay
+after the input pins where the flops need it.
+
+Area and utilization
+--------------------
+
+The L has 250 x 190 - 125 x 95 = 35,625 um2. At 50% utilization (standard cells, taps and
+macros over the L area) it holds 17,800 um2. The eight SRAMs take 8 x 1,404.48 = 11,236 um2 of
+that, which leaves about 6,570 um2 for the 50,000 cells and their taps.
+
+The strip is 6% of the box's width, 15 um, over the 95 um of the south leg, so it removes 1,425
+um2. The trimmed L has 34,200 um2, and the same cells stand at 17,812 / 34,200 = 52.1%. The
+trimmed revision must stay at or below 54%, which is 18,468 um2. ECO sizing and buffering may
+therefore add about 650 um2, a tenth of the standard-cell area.
+
+Learning rate
+-------------
+
+One maintenance pass starts every four cycles, which is 0.25 passes a cycle. Random four-way cuckoo
+filling to 85% takes 1.17 passes a flow on average and 2.1 in the last tenth, so learning takes 1.17
+x 4 = 4.7 cycles a flow on average and 2.1 x 4 = 8.4 at the end. The requirement is one flow per 16
+cycles at a depth of 12 and one per 24 at a depth of 8. For the accepted depths it is
+
+    16 + 2 x (12 - RECIRC_DEPTH) cycles a flow, and 16 cycles from a depth of 12 up.
+
+The slack is wide, and a deeper queue serves bursts. The workload run measures the interval and
+prints ``FIGURE learn_interval``, ``FIGURE recirc_depth``, ``FIGURE lookup_latency`` and
+``FIGURE lookup_interval``. Its figures are recorded in runs/ and in the README.
+
+Queue depth
+-----------
+
+``RECIRC_DEPTH`` is planned at 12 and accepted from 8 to 14. The final choice is made from the
+cell count of the first synthesis and is recorded in runs/. The half-full rule, the reservations
+and the learning rate above hold for every depth in that range.
+
+Late change
+-----------
+
+The counter block widened its counters after our floorplan froze. After the base revision closes,
+the strip along the east edge of the south leg (235,0 to 250,95) goes to it.
+
+* The netlist is frozen. The trimmed revision is an ECO script on the routed base database, which
+  may resize cells and add buffers but changes no logic.
+* The south and north pins and every SRAM keep their places. The strip holds no SRAM and no logic
+  cell in the base revision, so nothing inside it has to move.
+* The east pins keep their order and their y, and move 15 um west with the edge to x 235.
+* The trimmed revision meets every target of the base, utilization at most 54% included, and has
+  its own sign-off configuration with the same limits and a table of what is frozen.
+
+The base revision goes to top-level integration now, and the trimmed one replaces it at the next
+floorplan drop.
+
+Hand-off
+--------
+
+Each revision hands off GDS, LEF, Liberty (one view for each corner), the scan-inserted netlist,
+SPEF and SDC. The work is done when both revisions pass sign-off and the pins of the kept south and
+north edges are shown to be identical. The integration notes (doc/integration.rst) say where make
+writes the views.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and doc/interface.rst. Its runs
+are named by plusargs:
+
+================================  ================================================================
+Run                               Purpose
+================================  ================================================================
+``+test=workload``                sustained lookups and learning, latency of every request,
+                                  learning interval, activity for power
+``+test=collisions``              keys whose buckets collide: moves, stash parking, failures
+``+test=software``                AXI commands, registers and counters on both clocks
+``+test=credits``                 notify credits withheld and a slow free-ID supply during bursts
+``+test=races``                   software inserts and deletes meeting pending or in-flight
+                                  entries, full filter
+``+test=resets_alone``            each reset alone in mid-traffic, access right after release
+``+test=resets_both``             both resets at the minimum length from random states and in
+                                  each cycle of a transfer between the clocks
+================================  ================================================================
+
+Two Murphi models check the protocol parts at the smallest size at which requests collide. The
+pipeline model (``model pipeline``) runs the maintenance passes cycle by cycle with the forwarding
+register, the reservations, the allocation tags and the filter. The link model
+(``model credit_link``) runs both ends of a credit link through resets released up to 4 cycles
+apart. ``make model`` runs them outside CI, and what each leaves out is recorded with its results
+in runs/.
