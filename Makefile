@@ -29,8 +29,8 @@ bench: build/bench/Vfle_tb
 	while read -r run; do \
 		name=$$(echo $$run | tr -d '+' | tr ' =' ',_'); \
 		start=$$(date +%s.%N); \
-		build/bench/Vfle_tb $$run +period_ns=0.8333 >build/bench/$$name.log 2>&1; \
-		last=$$(tail -1 build/bench/$$name.log); \
+		build/bench/Vfle_tb $$run +verilator+quiet +period_ns=0.8333 >build/bench/$$name.log 2>&1; \
+		last=$$(grep -v "^- " build/bench/$$name.log | tail -1); \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		printf '%-28s %6.1f s  %s\n' "$$run" $$seconds "$$last"; \
 		[ "$$last" = "BENCH PASS" ] || status=1; \

@@ -22,12 +22,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "axi_clk", "period_ns": 1.6666, "target_ns": 1.6666}
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.6666,
+      "target_ns": 1.6666
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fle_tb",
@@ -41,20 +57,37 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=collisions",
-      "+test=software",
-      "+test=credits",
-      "+test=races",
-      "+test=resets_alone",
-      "+test=resets_both"
+      "+test=workload +seed=1",
+      "+test=collisions +seed=2",
+      "+test=software +seed=3",
+      "+test=credits +seed=4",
+      "+test=races +seed=5",
+      "+test=resets_alone +seed=6",
+      "+test=resets_both +seed=7",
+      "+test=races +seed=13",
+      "+test=collisions +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/fle_model_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fle_func.sdc"]},
-  "goal": {"figure": "learn_interval_excess", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Mise en oeuvre de techniques de demonstration automatique pour la verification formelle des NoCs (A. Helmy, 2010), section 2.5"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fle_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "learn_interval_excess",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Mise en oeuvre de techniques de demonstration automatique pour la verification formelle des NoCs (A. Helmy, 2010), section 2.5"
+    ]
+  }
 }

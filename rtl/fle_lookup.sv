@@ -121,10 +121,11 @@ module fle_lookup (
     .gated_clk   (hash_clk)
   );
 
-  // A table read addresses its bucket directly instead of hashing.
+  // A table read addresses its bucket directly instead of hashing. The pass kind stays set across the
+  // lookup edges between, so the bucket is taken only on the pass's own edge.
   always_ff @(posedge hash_clk) begin
     hash_key <= hash_input;
-    hash_index <= pass_table_read ? {4{table_bucket}} : hash_result;
+    hash_index <= (pass_read & pass_table_read) ? {4{table_bucket}} : hash_result;
   end
 
   // TILE BUS
