@@ -44,6 +44,9 @@ model:
 # FLOW
 include flow/flow.mk
 
+# PROJECT CHECKS
+include scripts/checks.mk
+
 # SIGN-OFF
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

@@ -1,0 +1,166 @@
+set database $::env(FLE_CHECK_DB)
+set corner $::env(FLE_CHECK_CORNER)
+set port_window_ps 30.0
+
+# DESIGN AND CONSTRAINTS AT ONE CORNER
+source flow/scripts/load.tcl
+read_libraries $corner
+read_db $database
+read_sdc constraints/fle_func.sdc
+apply_flow_settings
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set misses {}
+
+# Late arrival of the rising clock edge at a pin, in ps
+proc arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc statistics {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# CLOCK TREE PRESENT
+# Before the tree is built, the clock ports drive the registers directly and no figure below means anything.
+set direct 0
+foreach clock {clk axi_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      incr direct
+    }
+  }
+}
+if {$direct} {
+  lappend misses "no clock tree: $direct registers hang on the clock ports"
+}
+
+# REGISTER ARRIVALS
+# Flip-flops only. Lockup latches take no part in functional timing, and the SRAMs are compared separately.
+set arrivals [dict create]
+set owner [dict create]
+set srams [dict create]
+foreach clock {clk axi_clk} {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[[$db findMaster [get_property $cell ref_name]] isBlock]} {
+      dict set srams $name [arrival $pin]
+    } else {
+      dict set arrivals $clock $name [arrival $pin]
+      dict set owner $name $clock
+    }
+  }
+}
+
+puts "Late arrivals of the rising edge at $corner, in ps, on $database"
+puts ""
+puts "clock     registers      min     mean      max     skew"
+set means [dict create]
+foreach clock {clk axi_clk} {
+  if {![dict exists $arrivals $clock]} {
+    lappend misses "$clock reaches no register"
+    continue
+  }
+  set values [dict values [dict get $arrivals $clock]]
+  lassign [statistics $values] low mean high
+  dict set means $clock $mean
+  puts [format "%-8s %10d %8.1f %8.1f %8.1f %8.1f" $clock [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# SRAM LEAD
+# Each SRAM clock pin must arrive ahead of the mean arrival at the flops of its own way tile.
+puts ""
+puts "SRAM                              arrival  tile flops  tile mean     lead"
+dict for {sram sram_arrival} $srams {
+  if {![regexp {^(.*\.)u_bank_\d} $sram -> tile]} {
+    lappend misses "$sram names no tile"
+    continue
+  }
+  set tile_values {}
+  dict for {name value} [dict get $arrivals clk] {
+    if {[string first $tile $name] == 0} {
+      lappend tile_values $value
+    }
+  }
+  if {![llength $tile_values]} {
+    lappend misses "no clk flops in the tile of $sram"
+    continue
+  }
+  set tile_mean [lindex [statistics $tile_values] 1]
+  set lead [expr {$tile_mean - $sram_arrival}]
+  puts [format "%-32s %8.1f %11d %10.1f %8.1f" $sram $sram_arrival [llength $tile_values] $tile_mean $lead]
+  if {$lead < 0} {
+    lappend misses [format "%s lags its tile by %.1f ps" $sram [expr {-$lead}]]
+  }
+}
+if {[dict size $srams] != 8} {
+  lappend misses "[dict size $srams] SRAM clock pins found, 8 expected"
+}
+
+# PORT REGISTERS
+# Registers loaded straight from a data input or driving a data output, against their clock's mean. Sign-off
+# holds these to the window in its clocks check, so the figure here is for reading only.
+set not_data {^(clk|axi_clk|rst_n|axi_rst_n|test_mode|scan_en|scan_in.*|scan_out.*)$}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp $not_data [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![regexp $not_data [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                   [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+puts ""
+puts "port registers  clock     count  farthest from mean  beyond $port_window_ps ps"
+foreach clock [dict keys $means] {
+  set count 0
+  set farthest 0.0
+  set beyond 0
+  foreach name [dict keys $port_registers] {
+    if {![dict exists $owner $name] || [dict get $owner $name] ne $clock} {
+      continue
+    }
+    set offset [expr {[dict get $arrivals $clock $name] - [dict get $means $clock]}]
+    incr count
+    if {abs($offset) > abs($farthest)} {
+      set farthest $offset
+    }
+    if {abs($offset) > $port_window_ps} {
+      incr beyond
+    }
+  }
+  puts [format "%-15s %-8s %6d %19.1f %11d" "" $clock $count $farthest $beyond]
+}
+
+puts ""
+foreach miss $misses {
+  puts "MISS $miss"
+}
+if {[llength $misses]} {
+  puts "CLOCK REPORT FAIL at $corner"
+  exit 1
+}
+puts "CLOCK REPORT PASS at $corner"

@@ -1,0 +1,25 @@
+read_db $::env(FLE_CHECK_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# A delay cell ahead of the clock pin of way 0, bank 0, so that this SRAM lags the flops of its tile
+set sram ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {tile\\?\[0\\?\]\.u_tile\.u_bank_0} [$inst getName]]} {
+    set sram $inst
+  }
+}
+set clock_pin [$sram findITerm clk]
+set tree_net [$clock_pin getNet]
+set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_R] clock_case_delay]
+$delay setLocation {*}[$sram getLocation]
+$delay setPlacementStatus PLACED
+$clock_pin disconnect
+[$delay findITerm A] connect $tree_net
+set delayed_net [odb::dbNet_create $block clock_case_delayed]
+[$delay findITerm Y] connect $delayed_net
+$clock_pin connect $delayed_net
+puts "Delayed the clock of [$sram getName] by one HB4xp67"
+
+file mkdir [file dirname $::env(FLE_CASE_DB)]
+write_db $::env(FLE_CASE_DB)
