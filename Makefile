@@ -6,7 +6,7 @@ BENCH := $(shell python3 scripts/design_files.py bench)
 SIM_MODELS := sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_R.v
 SIGNOFF_CONFIG := signoff/fle.toml
 
-.PHONY: all rtl-gen lint bench model ci check early signoff clean
+.PHONY: all rtl-gen lint bench model ci test check early signoff clean
 
 all: place
 
@@ -51,11 +51,20 @@ include scripts/checks.mk
 check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-early: build/fle/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early build/fle/3_place.odb
+early: build/fle/base/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/fle/base/3_place.odb
 
 ci:
 	.ci/run
+
+# The test command of every landing: bench and mutants, the flow through placement, the early sign-off of the
+# placed database and the floorplan and scan targets.
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early build/fle/base/3_place.odb
+	$(MAKE) check-floorplan
+	$(MAKE) checks-cases
 
 clean:
 	rm -rf build/bench build/fle

@@ -39,6 +39,7 @@ module fle_axi_if (
 
   // REGISTER MAP
   localparam logic [31:0] VERSION          = 32'h464C4501;
+  localparam logic [2:0]  STATUS_ABORTED   = 3'd5;
   localparam logic [11:0] ADDR_VERSION     = 12'h000;
   localparam logic [11:0] ADDR_STATUS      = 12'h004;
   localparam logic [11:0] ADDR_EPOCH       = 12'h008;
@@ -113,6 +114,7 @@ module fle_axi_if (
   logic axi_reset_delayed;
   logic acknowledge_toggle;
   logic command_take;
+  logic command_aborted;
 
   // VIEWS OF THE CORE DOMAIN
   // The AXI flops sample only every second core edge, so a core reset is
@@ -260,7 +262,7 @@ module fle_axi_if (
       ADDR_KEY3:        read_word = {24'd0, key[103:96]};
       ADDR_FLOW_ID:     read_word = {12'd0, flow_id};
       ADDR_LOCATION:    read_word = {18'd0, location_way, 3'd0, location_bucket};
-      ADDR_RESULT:      read_word = {25'd0, cmd_status, 3'd0, command_busy};
+      ADDR_RESULT:      read_word = {25'd0, command_aborted ? STATUS_ABORTED : cmd_status, 3'd0, command_busy};
       ADDR_WORD0:       read_word = cmd_word[31:0];
       ADDR_WORD1:       read_word = cmd_word[63:32];
       ADDR_WORD2:       read_word = cmd_word[95:64];
@@ -321,6 +323,18 @@ module fle_axi_if (
     axi_reset_delayed <= axi_reset;
     acknowledge_toggle <= request_toggle;
     cmd_valid <= command_take;
+  end
+
+  // ABORTED must outlive the core reset that cut the command, so it is kept on
+  // this side, where only an AXI reset or the next take clears it.
+  always_ff @(posedge clk) begin
+    if (axi_reset) begin
+      command_aborted <= 1'b0;
+    end else if (core_reset && command_busy) begin
+      command_aborted <= 1'b1;
+    end else if (command_take) begin
+      command_aborted <= 1'b0;
+    end
   end
 
   // No write is accepted before the B response, which follows the take, so

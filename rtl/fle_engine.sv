@@ -734,14 +734,8 @@ module fle_engine #(
       command_kind <= PASS_READ;
       command_entry <= '0;
       command_expect_software <= 1'b0;
+      cmd_status <= '0;
       cmd_word <= '0;
-
-      // a command cut by the reset reads ABORTED until the next one is taken
-      if (command_state != COMMAND_IDLE || cmd_status == STATUS_ABORTED) begin
-        cmd_status <= STATUS_ABORTED;
-      end else begin
-        cmd_status <= '0;
-      end
     end else begin
       case (command_state)
         COMMAND_IDLE: begin

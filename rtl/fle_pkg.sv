@@ -24,7 +24,6 @@ package fle_pkg;
   localparam logic [2:0] STATUS_PRESENT = 3'd2;
   localparam logic [2:0] STATUS_NOT_FOUND = 3'd3;
   localparam logic [2:0] STATUS_RETRY = 3'd4;
-  localparam logic [2:0] STATUS_ABORTED = 3'd5;
 
   // NOTIFY EVENTS
   localparam logic [1:0] NOTIFY_LEARNED = 2'd1;

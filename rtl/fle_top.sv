@@ -1,6 +1,6 @@
 // Flow learning engine: four-way cuckoo table with recirculating inserts.
 module fle_top #(
-  parameter int RECIRC_DEPTH = 12
+  parameter int RECIRC_DEPTH = 14
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -519,6 +519,10 @@ package fle_model_pkg;
                 record.deadline = 0;
               end else if (record.state == KEY_SUSPECT) begin
                 start_learning(record, now, notify_bound);
+              end else if ((record.state == KEY_DELETING || record.state == KEY_INSERTING)
+                           && record.state_before == KEY_LIVE) begin
+                // A command whose pass decides after the drop no longer finds the key.
+                record.state_before = KEY_LOST;
               end
             end
           end else begin

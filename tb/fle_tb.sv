@@ -4,7 +4,7 @@ module fle_tb;
 
   import fle_model_pkg::*;
 
-  localparam int RECIRC_DEPTH = 12;         // the design's default depth, which no port shows
+  localparam int RECIRC_DEPTH = 14;         // the design's default depth, which no port shows
   localparam int AXI_TIMEOUT = 3000;        // axi_clk cycles for one handshake
   localparam int TARGET_FLOWS = 1741;       // 85% of 2048 buckets
 
@@ -307,6 +307,10 @@ module fle_tb;
   int worst_latency = 0;
 
   always @(negedge clk) begin
+    // Idle result ports read 0 in every cycle once the power-on reset has acted (cycle 5), reset cycles included.
+    if (cycle >= 5 && !res_valid && (res_hit || res_flow_id != 0))
+      fail($sformatf("res_hit %b res_flow_id %h while res_valid is low", res_hit, res_flow_id));
+
     while (expected.size() > 0 && cycle > expected[0].issue + 8) begin
       if (!expected[0].maybe)
         fail($sformatf("no result for tag %h of the request at cycle %0d", expected[0].tag, expected[0].issue));
@@ -354,8 +358,19 @@ module fle_tb;
   int notifies_seen = 0;
   int reset_credits = 0;
   longint previous_credit = 0;
+  logic [31:0] last_notify = '0;
 
   always @(negedge clk) begin
+    // ntf_data holds the last word sent while ntf_valid is low, and reads 0 once the core reset has acted.
+    if (cycle >= 5) begin
+      if (core_phase(cycle) == PHASE_UNSURE || ntf_valid)
+        last_notify = ntf_data;
+      else if (ntf_data != last_notify)
+        fail($sformatf("ntf_data changed from %h to %h while ntf_valid was low", last_notify, ntf_data));
+      if (core_phase(cycle) == PHASE_DOWN && ntf_data != 0)
+        fail($sformatf("ntf_data %h while the core is in reset", ntf_data));
+    end
+
     // A notify can leave in the cycles before the reset takes hold, after the model forgot its flow ID.
     if (ntf_valid && !(cycle >= core_fall && cycle < core_fall + 5)) begin
       if (verbose)
@@ -666,6 +681,7 @@ module fle_tb;
   bit write_owed = 0;
   bit read_owed = 0;
   logic [19:0] dropped_ids[$];
+  longint last_drop = 0;
 
   always @(write_accepted)
     write_owed = 1;
@@ -694,8 +710,10 @@ module fle_tb;
         read_owed = 0;
       end
     end
-    if (ntf_valid && ntf_data[25:24] == 2'(EVENT_DROPPED))
+    if (ntf_valid && ntf_data[25:24] == 2'(EVENT_DROPPED)) begin
       dropped_ids.push_back(ntf_data[19:0]);
+      last_drop = cycle;
+    end
   end
 
   // BACKGROUND TRAFFIC
@@ -1580,23 +1598,33 @@ module fle_tb;
       lookup(key, hit, flow_id);
 
       // TAKE-OVER AND PENDING DELETE WITHOUT FREE IDS
+      // Three older misses put the taken-over key in filter entry 3.
       section("take-over and pending delete without free ids");
       model.filter_frozen = 1;
+      pending.delete();
+      for (int i = 0; i < 3; i++)
+        pending.push_back(random_key());
+      lookup_all(pending);
       key = random_key();
       void'(send(key));
       step(2);
       void'(send(key));
-      settle(1);
+      settle(4);
       software_insert(key, 20'hF0011, status);
       if (status != STATUS_DONE)
         fail($sformatf("take-over of a pending key ended with status %0d", status));
       lookup(key, hit, flow_id);
       key = random_key();
       void'(send(key));
-      settle(1);
+      settle(4);
       software_delete(key, status);
       if (status != STATUS_DONE)
         fail($sformatf("delete of a pending key ended with status %0d", status));
+      foreach (pending[i]) begin
+        software_delete(pending[i], status);
+        if (status != STATUS_DONE)
+          fail($sformatf("delete of pending key %0d ended with status %0d", i, status));
+      end
       settle(0);
 
       // FULL FILTER AND RETRY
@@ -1641,6 +1669,7 @@ module fle_tb;
     task automatic test_credits();
       logic [103:0] burst[$];
       logic [103:0] set[$];
+      logic [127:0] word;
       int learned;
       status_t status;
 
@@ -1650,10 +1679,30 @@ module fle_tb;
       power_on();
       wait_sweep();
 
-      // NOTIFY CREDITS WITHHELD
-      section("notify credits withheld");
+      // NOTIFY FIFO FILLED EXACTLY
+      // A table read between the seventh and eighth commit must not hold back the eighth.
+      section("notify fifo filled exactly");
       learn_bound = 0;
       model.notify_bound = 1000000;
+      for (int i = 0; i < NOTIFY_FIFO_DEPTH - 1; i++)
+        set.push_back(random_key());
+      learn_keys(set, 2000);
+      table_read(0, bucket_of(set[0], 0), word);
+      set.delete();
+      set.push_back(random_key());
+      learn_keys(set, 2000);
+      set.delete();
+      set.push_back(random_key());
+      lookup_all(set);
+      step(200);
+      read_counters();
+      read_status(status);
+      if (counters[CNT_LEARNED] != NOTIFY_FIFO_DEPTH || status.filter_count != 1)
+        fail($sformatf("LEARNED %0d with %0d keys pending and no notify credit, expected %0d and 1",
+                       counters[CNT_LEARNED], status.filter_count, NOTIFY_FIFO_DEPTH));
+
+      // NOTIFY CREDITS WITHHELD
+      section("notify credits withheld");
       for (int group = 0; group < 3; group++) begin
         colliding_keys(6, set);
         foreach (set[i])
@@ -1669,7 +1718,7 @@ module fle_tb;
       lookup_all(burst);
       step(200);
       read_counters();
-      if (counters[CNT_LEARNED] + counters[CNT_FAILED] > NOTIFY_FIFO_DEPTH)
+      if (counters[CNT_LEARNED] + counters[CNT_FAILED] != NOTIFY_FIFO_DEPTH)
         fail($sformatf("%0d entries that notify committed with no notify credit, the FIFO holds %0d",
                        counters[CNT_LEARNED] + counters[CNT_FAILED], NOTIFY_FIFO_DEPTH));
       notify_hold = 0;
@@ -1728,6 +1777,74 @@ module fle_tb;
       wait_result(status);
       drain_lookups();
       check(model.insert_done(key, status, cycle));
+    endtask
+
+    // From a core reset, fill a collision set with its first fill keys and send keys[fill] in a fixed slot
+    // phase, so that its chain of moves runs the same way in every replay. With offset >= 0 a delete of
+    // target is written offset cycles after that lookup.
+    task automatic chain_replay(ref logic [103:0] keys[$], input int fill, input int offset,
+                                input logic [103:0] target, output int status, output longint trigger);
+      logic [103:0] filled[$];
+      logic [1:0] response;
+      bit completed;
+      status_t engine;
+      int polls;
+
+      if (offset >= 0)
+        write_key(target);
+      axi_tick();
+      core_reset(16, 0);
+      wait_sweep();
+
+      for (int i = 0; i < fill; i++) begin
+        filled.push_back(keys[i]);
+        void'(send(keys[i]));
+        step(4);
+      end
+      polls = 0;
+      do begin
+        step(16);
+        read_status(engine);
+        polls++;
+        if (polls > 100)
+          fail("collision set never settled");
+      end while (engine.filter_count != 0 || engine.queue_count != 0);
+      if (engine.stash_count != fill - WAYS)
+        fail($sformatf("%0d colliding keys leave %0d stash entries", fill, engine.stash_count));
+      lookup_all(filled);
+
+      while ((cycle - core_rise) % 4 != 0)
+        step();
+      trigger = cycle;
+      void'(send(keys[fill]));
+      status = STATUS_NONE;
+      if (offset >= 0) begin
+        step(offset);
+        model.delete_start(target);
+        axi_write(REG_COMMAND, {30'h0, OP_DELETE}, 4'hF, ORDER_TOGETHER, response, completed);
+        if (!completed || response != RESP_OKAY)
+          fail($sformatf("delete command answered %b", response));
+        wait_result(status);
+        step(20);
+        check(model.delete_done(target, status, cycle));
+      end
+      step(300);
+    endtask
+
+    // Every other key of the replayed set still hits, and the stash holds what it held before the trigger.
+    task automatic check_replay(ref logic [103:0] keys[$], input int fill, input logic [103:0] target);
+      logic [103:0] others[$];
+      status_t engine;
+      for (int i = 0; i <= fill; i++)
+        if (keys[i] != target)
+          others.push_back(keys[i]);
+      lookup_all(others);
+      foreach (others[i])
+        if (!model.is_live(others[i]))
+          fail($sformatf("colliding key %h lost after a delete of %h", others[i], target));
+      read_status(engine);
+      if (engine.stash_count != fill - WAYS)
+        fail($sformatf("stash holds %0d entries after the replay, expected %0d", engine.stash_count, fill - WAYS));
     endtask
 
     task automatic test_races();
@@ -1895,11 +2012,67 @@ module fle_tb;
       end
       check_counters();
       check_credits();
+
+      // DELETE MEETING A DROP OR A PARK
+      // Dry runs name the key that the last move of the chain drops or parks. Replays then write a delete
+      // of that key at a range of offsets that must include the pass right after that move.
+      section("delete meeting a drop or a park");
+      colliding_keys(WAYS + STASH_DEPTH + 1, keys);
+      begin
+        logic [103:0] dropped_key;
+        logic [103:0] parked_key;
+        logic [19:0] dropped_id;
+        longint trigger;
+        longint drop_delay;
+        int drops;
+        int found;
+        int statuses[$];
+
+        drops = dropped_ids.size();
+        chain_replay(keys, WAYS + STASH_DEPTH, -1, '0, status, trigger);
+        if (dropped_ids.size() != drops + 1)
+          fail($sformatf("%0d DROPPED notifies from a chain into a full stash", dropped_ids.size() - drops));
+        dropped_id = dropped_ids[drops];
+        if (!model.is_bound(dropped_id))
+          fail($sformatf("dropped flow ID %h belongs to no key", dropped_id));
+        dropped_key = model.ids[dropped_id].key;
+        drop_delay = last_drop - trigger;
+
+        chain_replay(keys, WAYS, -1, '0, status, trigger);
+        found = 0;
+        for (int i = 0; i <= WAYS; i++) begin
+          locate(keys[i], places);
+          if (places == 0) begin
+            parked_key = keys[i];
+            found++;
+          end
+        end
+        if (found != 1)
+          fail($sformatf("%0d keys of a chain of moves left outside the ways", found));
+
+        // The delete finds the key until its pass decides after the drop, and NOT_FOUND from then on.
+        // Offsets step by one AXI cycle, so the first NOT_FOUND is the pass right after the drop.
+        for (int offset = int'(drop_delay) - 26; offset <= int'(drop_delay) - 10; offset += 2) begin
+          chain_replay(keys, WAYS + STASH_DEPTH, offset, dropped_key, status, trigger);
+          check_replay(keys, WAYS + STASH_DEPTH, dropped_key);
+          if (statuses.size() > 0 && statuses[$] == STATUS_NOT_FOUND && status == STATUS_DONE)
+            fail($sformatf("delete written %0d cycles after the chain found a key already dropped", offset));
+          statuses.push_back(status);
+          chain_replay(keys, WAYS, offset, parked_key, status, trigger);
+          check_replay(keys, WAYS, parked_key);
+          if (status != STATUS_DONE)
+            fail($sformatf("delete of a parked key written %0d cycles after the chain ended with status %0d",
+                           offset, status));
+        end
+        if (statuses[0] != STATUS_DONE || statuses[$] != STATUS_NOT_FOUND)
+          fail($sformatf("no delete met the drop, the DROPPED notify came %0d cycles after the lookup", drop_delay));
+      end
     endtask
 
     // RESETS ALONE
     task automatic test_resets_alone();
       logic [103:0] key;
+      logic [103:0] hot[$];
       logic [31:0] value;
       logic [1:0] response;
       bit completed;
@@ -1948,6 +2121,26 @@ module fle_tb;
         settle();
         check_counters();
         check_credits();
+      end
+
+      // CORE RESET UNDER HITS
+      section("core reset under hits");
+      for (int offset = 0; offset < 4; offset++) begin
+        hot.delete();
+        hot.push_back(random_key());
+        learn_keys(hot, 1000);
+        fork
+          for (int i = 0; i < 12; i++) begin
+            void'(send(hot[0]));
+            step(2);
+          end
+          begin
+            step(12 + offset);
+            core_reset(16, 0);
+          end
+        join
+        drain_lookups();
+        wait_sweep();
       end
 
       // CORE RESET DURING A WAITING COMMAND
