@@ -242,7 +242,14 @@ software delete    pass not started: removes the        runs a delete      runs 
 
 A software insert on a full filter is never held, so that the command path stays free for the
 deletes that free IDs. A pass that starts at the edge at which a software insert matches its
-entry counts as started. An entry leaves the filter at its pass's commit edge.
+entry counts as started. An entry leaves the filter at its pass's commit edge. For one more cycle
+its key still matches a lookup miss (that lookup read the table before the commit), so the entry
+can be claimed again only from the cycle after. Until then it counts as occupied when the filter
+is judged full.
+
+Every arrival writes its key into the first free entry whether it claims it or not. The write
+enable then depends only on registered state, not on the compare, and the entry's clock gate
+meets timing. An unclaimed write lands in an empty entry and changes nothing.
 
 A software insert's presence check is made by its pass. A software insert of a key that is
 already in the table therefore completes as RETRY, not PRESENT, when the filter is full.

@@ -89,7 +89,7 @@ var
   reset_clock  : clock_t;
   offset       : skew_t;    -- counter block reset edges minus engine reset edges
 
--- HELPERS
+-- FUNCTIONS
 
 function table_count() : 0..ID_COUNT;
 var n : 0..ID_COUNT;

@@ -3,14 +3,12 @@ module fle_filter (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         command_phase,
   input  logic         miss_valid,
-  input  logic [103:0] miss_key,
+  input  logic [103:0] arrival_key,      // miss key on lookup edges, command key otherwise
   output logic         event_miss_repeat,
   output logic         event_miss_full,
   input  logic         step_valid,
   input  logic         step_delete,
-  input  logic [103:0] cmd_key,
   output logic         step_match,
   output logic         step_started,
   output logic         step_full,
@@ -42,7 +40,7 @@ module fle_filter (
   logic               match_started;
   logic [3:0]         match_index;
 
-  assign compare_key = command_phase ? cmd_key : miss_key;
+  assign compare_key = arrival_key;
 
   // A key released at the last edge still matches a lookup miss, because that
   // lookup read the table before the commit that placed the key.
@@ -60,17 +58,21 @@ module fle_filter (
   assign match_started = |(match & started);
 
   // FREE ENTRY
+  // An entry released at the last edge keeps its key one more cycle for the
+  // match above, so it becomes free one cycle later.
+  logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] first_free;
   logic [3:0]         free_index;
   logic               full;
 
-  assign full = &valid;
+  assign free = ~(valid | recent);
+  assign full = ~|free;
 
   always_comb begin
     first_free = '0;
     free_index = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!valid[entry]) begin
+      if (free[entry]) begin
         first_free = '0;
         first_free[entry] = 1'b1;
         free_index = 4'(entry);
@@ -163,12 +165,20 @@ module fle_filter (
   end
 
   // ENTRY KEYS
+  // Every arrival writes its key into the first free entry, whether it claims
+  // it or not. The claim needs the whole compare, which is too late for a
+  // clock gate, whose clock pin runs ahead of its flops. An unclaimed write
+  // lands in an empty entry and changes nothing.
+  logic [ENTRIES-1:0] key_write;
+
+  assign key_write = first_free & {ENTRIES{miss_valid | (step_valid & ~step_delete)}};
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_key
     logic key_clk;
 
     fle_clock_gate u_key_gate (
       .clk         (clk),
-      .enable      (claim[entry]),
+      .enable      (key_write[entry]),
       .test_enable (scan_en),
       .gated_clk   (key_clk)
     );

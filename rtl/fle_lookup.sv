@@ -15,6 +15,7 @@ module fle_lookup (
   output logic [7:0]        res_tag,
   input  logic              pass_read,
   input  logic [103:0]      pass_key,
+  input  logic [103:0]      cmd_key,
   input  logic [1:0]        pass_victim,
   input  logic              pass_table_read,
   input  logic [8:0]        table_bucket,
@@ -39,7 +40,7 @@ module fle_lookup (
   input  logic              queue_probe_hit,
   input  logic [19:0]       queue_probe_flow_id,
   output logic              miss_valid,
-  output logic [103:0]      miss_key,
+  output logic [103:0]      filter_key,
   output logic              event_lookup,
   output logic              event_hit,
   output logic              event_req_drop
@@ -209,7 +210,6 @@ module fle_lookup (
   logic [7:0]  match_tag;
   logic        match_side_hit;
   logic [19:0] match_side_flow_id;
-  logic        miss_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -226,15 +226,11 @@ module fle_lookup (
     match_side_flow_id <= stash_probe_flow_id | queue_probe_flow_id;
   end
 
-  fle_clock_gate u_miss_gate (
-    .clk         (clk),
-    .enable      (sample_lookup),
-    .test_enable (scan_en),
-    .gated_clk   (miss_clk)
-  );
-
-  always_ff @(posedge miss_clk) begin
-    miss_key <= sample_key;
+  // The filter compares lookup misses and command steps in opposite phases. Its
+  // key is chosen here, a cycle ahead, so the select's fanout stays off the
+  // compare. A command key is loaded whenever no lookup is in this stage.
+  always_ff @(posedge clk) begin
+    filter_key <= sample_lookup ? sample_key : cmd_key;
   end
 
   // HIT SELECT

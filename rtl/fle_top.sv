@@ -112,7 +112,7 @@ module fle_top #(
 
   // FILTER
   logic         miss_valid;
-  logic [103:0] miss_key;
+  logic [103:0] filter_key;
   logic         filter_id_available;
   logic         filter_pick_valid;
   logic [3:0]   filter_pick_index;
@@ -217,6 +217,7 @@ module fle_top #(
     .res_tag             (res_tag),
     .pass_read           (pass_read),
     .pass_key            (pass_key),
+    .cmd_key             (cmd_key),
     .pass_victim         (pass_victim),
     .pass_table_read     (pass_table_read),
     .table_bucket        (cmd_bucket),
@@ -241,7 +242,7 @@ module fle_top #(
     .queue_probe_hit     (queue_probe_hit),
     .queue_probe_flow_id (queue_probe_flow_id),
     .miss_valid          (miss_valid),
-    .miss_key            (miss_key),
+    .filter_key          (filter_key),
     .event_lookup        (events[0]),
     .event_hit           (events[1]),
     .event_req_drop      (events[2])
@@ -273,14 +274,12 @@ module fle_top #(
     .clk               (clk),
     .reset             (core_reset),
     .scan_en           (scan_en),
-    .command_phase     (maintenance_edge),
     .miss_valid        (miss_valid),
-    .miss_key          (miss_key),
+    .arrival_key       (filter_key),
     .event_miss_repeat (events[3]),
     .event_miss_full   (events[4]),
     .step_valid        (filter_step_valid),
     .step_delete       (filter_step_delete),
-    .cmd_key           (cmd_key),
     .step_match        (filter_step_match),
     .step_started      (filter_step_started),
     .step_full         (filter_step_full),
