@@ -82,27 +82,27 @@ Pins and revisions
 ==================================  ====================  ==========================================
 Pins                                Edge                  Place
 ==================================  ====================  ==========================================
-``req_*``, ``res_*``                south                 corner quarter, x 0 to 125
-``fid_*``, ``ntf_*``                east of the south     y 15 to 80, at x 250 (base) or 235 (trim)
+``req_*``, ``res_*``                south                 corner quarter, x 0 to 131
+``fid_*``, ``ntf_*``                east of the south     y 15 to 80, x 262 (base), 246.28 (trim)
                                     leg
-``s_axi_*``                         north of the west     x 10 to 120, y 190
+``s_axi_*``                         north of the west     x 10 to 120, y 198
                                     leg
 clocks, resets, test ports          west                  x 0
 ==================================  ====================  ==========================================
 
-The edges of the notch (125,95 to 250,190) carry no pins. Signals use M1 to M7, and M8 and M9
+The edges of the notch (131,99 to 262,198) carry no pins. Signals use M1 to M7, and M8 and M9
 carry the block's power grid.
 
 There are two revisions:
 
-* ``base``: the L in the box 0,0 to 250,190 with the notch cut out (35,625 um2). It goes to
+* ``base``: the L in the box 0,0 to 262,198 with the notch cut out (38,907 um2). It goes to
   top-level integration now.
-* ``trim``: the same L less the strip 235,0 to 250,95 (34,200 um2), which goes to the counter
+* ``trim``: the same L less the strip 246.28,0 to 262,99 (37,351 um2), which goes to the counter
   block. It replaces the base revision at the next floorplan drop.
 
 The netlist is the same in both. The south and north pins are identical, and the east pins keep
-their order and their y and move 15 um west with the edge. In the base revision the strip holds
-only fill, taps, the east pins and their wires.
+their order and their y and move 15.72 um west with the edge. In the base revision the strip has
+no rows, and holds only the east pins and their wires.
 
 Power
 -----

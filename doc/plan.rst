@@ -20,9 +20,10 @@ flux par credit".
 Status
 ------
 
-No run has been made yet. The floorplan below is a first outline, to be resized at RTL freeze
-from the measured area. An RTL-freeze note will then update the sections Floorplan, Area and
-utilization, and the choice of ``RECIRC_DEPTH``. Measured figures are recorded in runs/ and in the
+The RTL is complete at full size and passes its testbench, and the flow reaches a placed database.
+``RECIRC_DEPTH`` is 14, and the outline was resized from the placed area (see Area and
+utilization). The RTL is not frozen yet: the first routed run decides the last RTL changes, and a
+freeze note here will then name the commit. Measured figures are recorded in runs/ and in the
 README, not here.
 
 Table and word
@@ -398,22 +399,24 @@ repair. Sign-off holds both by case analysis.
 Floorplan
 ---------
 
-The outline is an L in a 250 x 190 um box whose north-east quarter is notched out.
+The outline is an L in a 262 x 198 um box whose north-east quarter is notched out. The box keeps
+the first plan's shape (a notch of half the width and half the height, and an aspect of 1.32) and is
+sized from the measured cell area, as derived under Area and utilization.
 
-=========================  ===================  =================================================
-Region                     Box (um)             Contents
-=========================  ===================  =================================================
-bounding box               0,0 to 250,190
-notch                      125,95 to 250,190    header delay buffer, no pins on its edges
-corner quarter             0,0 to 125,95        hash, lookup control, stash, queue, filter, insert
-                                                engine, counters
-south leg, east arm        125,0 to 235,95      way tiles 0 (near) and 1 (far), link interfaces in
-                                                a column at x 220 to 235
-strip                      235,0 to 250,95      no SRAM and no logic cell in the base revision,
-                                                only fill, taps, the east pins and their wires
-west leg, north arm        0,95 to 125,190      way tiles 2 and 3, AXI interface near the north
-                                                edge and the notch side
-=========================  ===================  =================================================
+=========================  ======================  ==============================================
+Region                     Box (um)                Contents
+=========================  ======================  ==============================================
+bounding box               0,0 to 262,198
+notch                      131,99 to 262,198       header delay buffer, no pins on its edges
+corner quarter             0,0 to 131,99           hash, lookup control, stash, queue, filter,
+                                                   insert engine, counters
+south leg, east arm        131,0 to 246.28,99      way tiles 0 (near) and 1 (far), link
+                                                   interfaces in a column west of the strip
+strip                      246.28,0 to 262,99      no rows in the base revision, so no cell of any
+                                                   kind, only the east pins and their wires
+west leg, north arm        0,99 to 131,198         way tiles 2 and 3, AXI interface near the north
+                                                   edge and the notch side
+=========================  ======================  ==============================================
 
 A way tile is two SRAMs facing each other across a channel 12 um wide. The macro is 16.72 x 84 um
 with its pins on its west long edge. Bank 0 sits west of the channel and is mirrored (MY), and bank
@@ -534,14 +537,33 @@ after the input pins where the flops need it.
 Area and utilization
 --------------------
 
-The L has 250 x 190 - 125 x 95 = 35,625 um2. At 50% utilization (standard cells, taps and
-macros over the L area) it holds 17,800 um2. The eight SRAMs take 8 x 1,404.48 = 11,236 um2 of
-that, which leaves about 6,570 um2 for the 50,000 cells and their taps.
+The first outline was an L of 250 x 190 - 125 x 95 = 35,625 um2, which at 50% (standard cells,
+taps and macros over the L) holds 17,800 um2. The eight SRAMs take 8 x 1,404.48 = 11,236 um2 of
+that.
 
-The strip is 6% of the box's width, 15 um, over the 95 um of the south leg, so it removes 1,425
-um2. The trimmed L has 34,200 um2, and the same cells stand at 17,812 / 34,200 = 52.1%. The
-trimmed revision must stay at or below 54%, which is 18,468 um2. ECO sizing and buffering may
-therefore add about 650 um2, a tenth of the standard-cell area.
+We resized it from the placed database of run P8 (runs/), with ``RECIRC_DEPTH`` at 14:
+
+=====================================  =============
+Item                                   Area (um2)
+=====================================  =============
+standard cells, placed                 6,573
+taps                                   175
+SRAMs                                  11,236
+growth to the routed block (15%)       986
+total expected at sign-off             18,970
+=====================================  =============
+
+The growth covers the clock tree, the hold buffers on the 1,104 SRAM inputs and timing repair. It is
+an estimate, taken as the middle of the 8 to 24% that blocks of this kind grew from the scan netlist
+to routing, and is checked against the routed run. At 50% the L then needs 37,940 um2 of core.
+Keeping the shape, a 262 x 198 um box gives 262 x 198 - 131 x 99 = 38,907 um2 of L and 38,402 um2
+of core (two rows in from the die edge), so the block stands at 46.8% after placement and about
+49.4% when routed.
+
+The strip is 6% of the box's width, 15.72 um, over the 99 um of the south leg, so it removes 1,556
+um2. The trimmed L has 37,351 um2 (about 36,850 of core), and the same cells stand at about 51.5%.
+The trimmed revision must stay at or below 54%, which is 19,900 um2 of core, so ECO sizing and
+buffering may add about 930 um2.
 
 Learning rate
 -------------
@@ -560,21 +582,22 @@ prints ``FIGURE learn_interval``, ``FIGURE recirc_depth``, ``FIGURE lookup_laten
 Queue depth
 -----------
 
-``RECIRC_DEPTH`` is planned at 12 and accepted from 8 to 14. The final choice is made from the
-cell count of the first synthesis and is recorded in runs/. The half-full rule, the reservations
+``RECIRC_DEPTH`` is planned at 12 and accepted from 8 to 14. The first placed database at 12 had
+37,212 cells, well under the 50,000 of the estimate, so we took 14, the depth nearest that count
+(38,142 cells in run P3). The counts are recorded in runs/. The half-full rule, the reservations
 and the learning rate above hold for every depth in that range.
 
 Late change
 -----------
 
 The counter block widened its counters after our floorplan froze. After the base revision closes,
-the strip along the east edge of the south leg (235,0 to 250,95) goes to it.
+the strip along the east edge of the south leg (246.28,0 to 262,99) goes to it.
 
 * The netlist is frozen. The trimmed revision is an ECO script on the routed base database, which
   may resize cells and add buffers but changes no logic.
 * The south and north pins and every SRAM keep their places. The strip holds no SRAM and no logic
   cell in the base revision, so nothing inside it has to move.
-* The east pins keep their order and their y, and move 15 um west with the edge to x 235.
+* The east pins keep their order and their y, and move 15.72 um west with the edge to x 246.28.
 * The trimmed revision meets every target of the base, utilization at most 54% included, and has
   its own sign-off configuration with the same limits and a table of what is frozen.
 

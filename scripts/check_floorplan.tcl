@@ -19,11 +19,11 @@ proc um {value} {
 
 # OUTLINE
 # The L and its strip, in um. The strip is cut away in the trimmed revision.
-set width 250.0
-set height 190.0
-set notch_x 125.0
-set notch_y 95.0
-set strip_x 235.0
+set width 262.0
+set height 198.0
+set notch_x 131.0
+set notch_y 99.0
+set strip_x 246.28
 set utilization_limit [dict get {base 50.0 trim 54.0} $revision]
 if {$revision eq "trim"} {
   set width $strip_x
@@ -84,10 +84,10 @@ result [expr {[llength $in_strip] == 0}] "no logic cell or SRAM in the strip ([l
 # PIN SIDES
 # Each interface has its edge and its span along that edge. No pin stands on the notch's edges.
 set pin_rules {
-  {req_* res_*}                                          south 0.0 125.0
+  {req_* res_*}                                          south 0.0 131.0
   {fid_* ntf_*}                                          east  15.0 80.0
   {s_axi_*}                                              north 10.0 120.0
-  {clk axi_clk rst_n axi_rst_n test_mode scan_en scan_*} west  0.0 190.0
+  {clk axi_clk rst_n axi_rst_n test_mode scan_en scan_*} west  0.0 198.0
 }
 proc pin_edge {box} {
   global width height

@@ -8,11 +8,12 @@ read_sdc constraints/fle_flow.sdc
 set block [ord::get_db_block]
 
 # OUTLINE
-# An L: the north-east quarter above y = 95 and east of x = 125 is the header delay buffer's notch.
-set width 250.0
-set height 190.0
-set notch_x 125.0
-set notch_y 95.0
+# An L: the north-east quarter above y = 99 and east of x = 131 is the header delay buffer's notch. The outline
+# is the plan's shape sized from the measured cell area (the specification, Area and utilization).
+set width 262.0
+set height 198.0
+set notch_x 131.0
+set notch_y 99.0
 proc l_shape {margin} {
   set left $margin
   set bottom $margin
@@ -39,7 +40,7 @@ set tile_width [expr {2 * $ram_width + $channel}]
 
 # Ways 0 and 1 sit in the south leg, way 0 next to the inner corner. Ways 2 and 3 sit in the west leg, way 2
 # next to the notch, which leaves a column along the notch for the AXI interface and the buses. The link
-# interfaces keep x 220 to 235 in the south leg.
+# interfaces keep a column west of the strip in the south leg.
 set leg_gap 2.0
 set south_y [expr {($notch_y - $ram_height) / 2}]
 set west_y [expr {$notch_y + $leg_gap}]
@@ -75,7 +76,8 @@ if {$placed_rams != 8} {
 # The east strip of the south leg goes to the flow counter block in the trimmed revision, so no cell stands in it
 # here either. Its rows end at the strip's edge, which keeps out logic and taps alike and leaves only the east
 # pins and their wires.
-set strip_x [ord::microns_to_dbu [expr {$width - 15.0}]]
+set strip_width 15.72
+set strip_x [ord::microns_to_dbu [expr {$width - $strip_width}]]
 foreach row [$block getRows] {
   if {[[$row getBBox] xMax] <= $strip_x} {
     continue
@@ -128,7 +130,7 @@ proc ports_in_order {args} {
 }
 
 # Lookup request and result on the corner quarter's south edge
-place_pin_row [ports_in_order req_valid req_key* req_tag* res_valid res_hit res_flow_id* res_tag*] south 2.0 123.0
+place_pin_row [ports_in_order req_valid req_key* req_tag* res_valid res_hit res_flow_id* res_tag*] south 2.0 129.0
 
 # Free-ID and notify on the east edge of the south leg
 place_pin_row [ports_in_order fid_valid fid_data* fid_credit ntf_valid ntf_data* ntf_credit] east 15.0 80.0
@@ -137,7 +139,7 @@ place_pin_row [ports_in_order fid_valid fid_data* fid_credit ntf_valid ntf_data*
 place_pin_row [ports_in_order s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*] north 10.0 120.0
 
 # Clocks, resets and test on the west edge, with both clocks together at mid-height
-place_pin_row [ports_in_order scan_in* test_mode scan_en rst_n clk axi_clk axi_rst_n scan_out*] west 10.0 180.0
+place_pin_row [ports_in_order scan_in* test_mode scan_en rst_n clk axi_clk axi_rst_n scan_out*] west 10.0 188.0
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, so each load gets its own before placement.
