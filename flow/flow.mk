@@ -96,3 +96,11 @@ check-floorplan-case: $(FLE_BUILD)/3_place.odb
 		scripts/check_floorplan.tcl >> $(FLE_BUILD)/tests.log 2>&1
 	grep -q "FAIL  way 2: bank 0 R0" $(FLE_BUILD)/tests.log
 	grep -q "FAIL .*fid_valid (notch" $(FLE_BUILD)/tests.log
+
+# PLACEMENT PICTURE
+# Written with the GUI off screen, at 800 pixels wide.
+doc/placement.png: $(FLE_BUILD)/3_place.odb flow/scripts/place_image.tcl
+	mkdir -p $(FLE_BUILD)/image
+	QT_QPA_PLATFORM=offscreen FLE_IMAGE_DB=$< FLE_IMAGE_PNG=$(FLE_BUILD)/image/placement.png \
+		openroad -gui -no_init flow/scripts/place_image.tcl > $(FLE_BUILD)/image/placement.log 2>&1
+	convert $(FLE_BUILD)/image/placement.png -resize 800x $@

@@ -1,0 +1,9 @@
+run,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,utilization_pct,note
+P1,3bc2e75,placement,-4.1,-7.7,35.6,,,6368.5,37319,50.6,first synthesis at RECIRC_DEPTH 12; 250 x 190 outline
+P2,26a0c40,placement,-10.6,-245.1,37.8,,,6359.6,37212,50.6,denser power grid; worst paths in the filter
+P3,c5a2144,placement,-1.9,-12.2,35.2,,,6549.6,38142,51.1,RECIRC_DEPTH 14 taken
+C1,c5a2144,clock tree,-160,-25088,,,,,,,trial tree on P3; filter key clock gates late; repair not converging; stopped
+P4,uncommitted,placement,-79.0,-104575,36.4,,,6936.6,41591,52.2,filter keys on plain enables; rejected
+P5,uncommitted,placement,-19.7,-1847,34.7,,,6622.2,38142,51.3,arrival writes the first free entry; gated again
+P6,f5ed1f6,placement,-24.5,-910.4,32.7,,,6582.6,37948,51.2,filter key chosen a cycle ahead; engine start path worst
+P7,f7dfe39,placement,-16.9,-439.6,36.1,,,6573.4,37773,46.8,outline resized to 262 x 198 from P6's area
