@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reviewers who had no
 part in it. They worked concrete cases through it, recomputed its budgets and reported only faults
-that they could show. Every fix below is in doc/plan.rst and doc/interface.rst. Bench runs are
+that they could show. Every fix below is in the specification and in "Zaragoza-FLE ports and registers". Bench runs are
 named by their plusargs, sign-off items by check, mode and corner, and the Murphi models by name.
 
 First review
@@ -107,7 +107,8 @@ area, strip and trimmed utilization, the tile size, pin sides and counts, the ``
 Second review
 -------------
 
-The plan with the fixes above was reviewed again in the same way.
+A second reading of the plan with the fixes above found three more cases. The design was built with
+all three fixes in place, and the covering runs pass on it.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,36 @@ The plan with the fixes above was reviewed again in the same way.
      - The chip must keep that skew within 15 ps, and the constraints add 15 ps to the
        uncertainty between the two clocks in both directions.
      - sign-off setup func SS, sign-off hold func FF
+
+Protocol models
+---------------
+
+The Murphi models ("Protocol models") checked the plan at the smallest size at which requests collide.
+They reproduced R3, R4, R5 and R7 with the fixes switched off and passed with them on, and found
+two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A delete of a pending key is judged "not started" when the command is written. An ID then
+       arrives and the insert pass starts on that entry before the delete removes it, so the delete
+       completes with no notify and the flow is learned after its delete.
+     - serious
+     - The delete's filter step removes the entry and judges "started" in one cycle, one edge before
+       the start slot, so no pass can start on an entry that the delete has looked at.
+     - model pipeline, ``+test=software`` (delete of pending keys)
+   * - M2
+     - A software flow ID is returned to the counter block's pool by its DELETED or DROPPED notify,
+       although the pool never handed it out.
+     - minor
+     - Software must take its flow IDs from a range that the counter block never hands out, and the
+       counter block returns only its own IDs to the pool (integration notes).
+     - none in the block; a chip-level rule
+

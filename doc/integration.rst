@@ -5,7 +5,7 @@ Zaragoza-FLE (level ``fle``, module ``fle_top``) is the flow-table learning engi
 pipeline, hardened flat in ASAP7. It sits in the L around the pipeline's header delay buffer,
 takes lookups from the pipeline on its south edge, talks to the flow counter block on its east
 edge and to the AXI4-Lite interconnect on its north edge. These notes list what the chip has to
-provide and what it gets. Ports and registers are specified in doc/interface.rst.
+provide and what it gets. Ports and registers are specified in "Zaragoza-FLE ports and registers".
 
 Clocks
 ------
@@ -57,8 +57,10 @@ counter block's ends must:
 * keep its notify buffer at most 15 words deep, because the engine counts at most 15 credits,
 * rebuild its free pool of flow IDs at every core reset.
 
-Flow IDs given by software inserts also come back in LEARNED and DELETED notifies. The pins of
-both links are registered at our east column, and each link is budgeted at 400 ps outside.
+Flow IDs given by software inserts also come back in LEARNED, DROPPED and DELETED notifies.
+Software must therefore take its flow IDs from a range that the counter block never hands out, and
+the counter block must return to its free pool only the IDs that it handed out. The pins of both
+links are registered at our east column, and each link is budgeted at 400 ps outside.
 
 Port budgets
 ------------

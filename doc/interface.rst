@@ -4,7 +4,7 @@ Zaragoza-FLE ports and registers
 ``fle_top`` has five interfaces: the lookup request and result on the south edge, the free-ID and
 notify credit links on the east edge, an AXI4-Lite slave on the north edge, and clocks, resets and
 test ports on the west edge. This note gives what is seen at each of them, fully enough to write a
-testbench from. The design behind them is in doc/plan.rst.
+testbench from. The design behind them is in the specification.
 
 Counting cycles
 ---------------
@@ -244,7 +244,7 @@ Lookup
 * A lookup hits exactly when the key is in a table bucket, a stash entry or a queue entry at its
   compare point, the SRAM read edge s. That edge is the request cycle plus 3 in phase and plus 4
   off phase. A pending key misses, and during the clear sweep every lookup misses.
-* Every miss goes to the pending-key filter (doc/plan.rst). A lookup never changes an entry.
+* Every miss goes to the pending-key filter (specification, Pending-key filter). A lookup never changes an entry.
 
 Example, with cycles counted from core edge 0:
 
@@ -636,7 +636,7 @@ Core reset alone
 * A request from core edge 0 on is accepted, and every lookup misses until the sweep ends, 512
   cycles after the release. STATUS[0] reads 1 until then.
 * The free-ID FIFO empties and both credit counts start again as in the link sections. The counter
-  block's ends are in reset too (doc/integration.rst).
+  block's ends are in reset too (integration notes, Counter block links).
 * A write whose AW and W are both held while the AXI interface sees the core in reset answers
   SLVERR and has no effect, and so does a read whose response falls in that time. A COMMAND write
   that the core had not yet taken answers SLVERR. A response already presented with OKAY stays
@@ -738,7 +738,7 @@ Credits around a reset
 Credits, IDs and notify words on the wires when the core reset takes effect are lost at both ends,
 because both ends reset together. An ID accepted in cycle F+1 or earlier is cleared with the FIFO.
 After the release the credit counts start again from zero and the receivers grant their depths,
-so no credit is lost or doubled, provided the counter block's ends follow doc/integration.rst.
+so no credit is lost or doubled, provided the counter block's ends follow the integration notes.
 
 AXI around each reset
 ~~~~~~~~~~~~~~~~~~~~~

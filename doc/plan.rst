@@ -13,7 +13,7 @@ plan about 50,000 placed cells and eight ``fakeram_256x128`` SRAMs in an L-shape
 north-east quarter is left to the pipeline's header delay buffer.
 
 What is seen at the ports and registers, with every race between requests, is specified in
-doc/interface.rst. The credit links follow "Mise en oeuvre de techniques de demonstration
+"Zaragoza-FLE ports and registers". The credit links follow "Mise en oeuvre de techniques de demonstration
 automatique pour la verification formelle des NoCs" (A. Helmy, 2010), section 2.5 "Controle de
 flux par credit".
 
@@ -72,7 +72,7 @@ Slots
 -----
 
 Core edges are numbered from the release of the core reset. Edge 0 is the first ``clk`` edge at
-which the core acts, as defined in doc/interface.rst.
+which the core acts, as defined in "Zaragoza-FLE ports and registers".
 
 * Even edges are lookup slots, at which the SRAMs sample a lookup's address.
 * Odd edges are maintenance slots. Edges 4k+1 are read slots and edges 4k+3 are write slots, so
@@ -273,7 +273,7 @@ Both ends of each link belong to the core reset. The chip resets the counter blo
 depth, one credit a cycle, starting 8 cycles after its own release, and every sender's count
 starts at zero. A grant therefore reaches a sender that has been out of reset for at least 4
 cycles, and after any reset the credits in the system equal the free buffer places. The cycle
-rules are in doc/interface.rst.
+rules are in "Zaragoza-FLE ports and registers".
 
 AXI4-Lite
 ---------
@@ -281,7 +281,7 @@ AXI4-Lite
 Software reaches the engine through a 32-bit AXI4-Lite slave with 12-bit addresses. It writes the
 104-bit key in four registers (and a flow ID or a location) before it writes COMMAND, and then
 polls RESULT. The interface also holds EPOCH, STATUS, the last table word and ten event counters.
-The register map, the commands and every race between them are in doc/interface.rst.
+The register map, the commands and every race between them are in "Zaragoza-FLE ports and registers".
 
 Module boundaries
 -----------------
@@ -372,7 +372,7 @@ No port accepts a transfer while the logic behind it is in reset.
   keeps running, lookups and links included.
 * Both together. Everything clears, and the AXI ports accept again once both resets are released.
 
-The port behaviour around each reset, cycle by cycle, is in doc/interface.rst.
+The port behaviour around each reset, cycle by cycle, is in "Zaragoza-FLE ports and registers".
 
 Modes and test
 --------------
@@ -609,13 +609,13 @@ Hand-off
 
 Each revision hands off GDS, LEF, Liberty (one view for each corner), the scan-inserted netlist,
 SPEF and SDC. The work is done when both revisions pass sign-off and the pins of the kept south and
-north edges are shown to be identical. The integration notes (doc/integration.rst) say where make
+north edges are shown to be identical. The integration notes say where make
 writes the views.
 
 Verification
 ------------
 
-The self-checking testbench is written from this specification and doc/interface.rst. Its runs
+The self-checking testbench is written from this specification and "Zaragoza-FLE ports and registers". Its runs
 are named by plusargs:
 
 ================================  ================================================================

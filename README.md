@@ -1,0 +1,86 @@
+# Zaragoza-FLE
+
+Zaragoza-FLE is the flow-table learning engine of one 400 Gb/s pipeline of a switch ASIC. Each
+lookup hashes the IPv4 5-tuple four ways and searches a four-way cuckoo table of 2,048 buckets, an
+8-entry stash and the recirculation queue, and returns the flow ID of a hit in 7 or 8 cycles. A
+miss waits in the 16-entry pending-key filter until the insert engine places it with a free flow ID
+from the counter block, moving older entries through the recirculation queue when every candidate
+bucket is full. Software inserts, deletes and reads entries over AXI4-Lite. The block is hardened
+flat in ASAP7 at 1.2 GHz, with eight fakeram_256x128 SRAMs in an L-shaped outline.
+
+![Placement of the base revision (run P7)](doc/placement.png)
+
+The picture is the placed database of run P7: the four way tiles (two SRAMs facing across a 12 um
+channel) in the two legs, the lookup, filter and insert logic in the corner quarter, the link
+interfaces west of the empty strip, and the notch at the north-east.
+
+## Status
+
+The full-size RTL passes its testbench, coverage and mutants, and the flow reaches a placed
+database on the designed floorplan. The block is **not signed off**: no clock tree, routing or
+GDS has been signed off yet, and no whole `signoff` run has been made. The RTL is not frozen. The
+figures below come from commit f7dfe39 (placement) and from the bench at the same RTL.
+
+## Targets and results
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock | 1.2 GHz, 833 ps | placed WNS -16.9 ps, TNS -440 ps at SS 0.63 V 100 C, func, 5% OCV, 25 ps uncertainty, ideal clocks | run P7 |
+| AXI clock | 600 MHz from `clk` | timed with the core clock in the same runs | run P7 |
+| Setup at SS with OCV, hold at SS and FF | slack >= 0 | not measured: no clock tree yet | open |
+| Port budgets (`req` 300, `res` 350, `fid`/`ntf` 400, `s_axi` 750 ps) | as stated | in the SDC; `signoff --early` passes sdc, constrained and exceptions | early run on P7 |
+| Lookup latency | at most 8 cycles | 8 (7 in phase) | bench, `+test=workload` |
+| Lookup interval | 2 cycles | 2.000 | bench, `+test=workload` |
+| Learning, depth 14 | 16 cycles a flow to 85% | 5.79 | bench, `+test=workload` |
+| `RECIRC_DEPTH` | 8 to 14 | 14 | runs P1 to P3 |
+| Placed cells | about 50,000 (estimate) | 37,773 | run P7 |
+| SRAMs | eight 256 x 128 | eight fakeram_256x128, 11,236 um2 | run P7 |
+| SLVT share | at most 28% | 9.0% | run P7 |
+| Utilization, base | 50% | 46.8% after placement (about 49% expected routed) | run P7 |
+| Utilization, trimmed | 54% | not built | open |
+| Static IR drop | 3% per rail at 6 mW an SRAM | not measured with the workload | open |
+| Scan | full scan, eight chains within 5% | 9,287 flops in 8 chains of 1,160 or 1,161, 230 lockup latches, flushed clean | run P7, `make check-scan-flush` |
+| Hand-off views, both revisions | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | open |
+
+## Building and testing
+
+The project needs these tools on the path: `signoff` (the sign-off command; only its SIGNOFF PASS
+signs the block off), OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and ImageMagick's `convert`, and
+`rumur` (Debian package) for the protocol models.
+
+| Command | What it does |
+|---|---|
+| `make test` | the test of every landing: `signoff` lock, design, bench, coverage and mutants; the flow through placement; `signoff --early` on the placed database; the floorplan and scan check; the own checks' bad cases |
+| `make bench` | builds the testbench with Verilator and runs the runs of design.json |
+| `make model` | the Murphi models of the credit links and the insert pipeline (outside CI) |
+| `make place` | synthesis, floorplan, scan, taps, power grid and placement into build/fle/base |
+| `make check-floorplan` | the placed database against the floorplan and scan targets |
+| `make checks` | scan flush through every chain, four-state reset run, SLVT share, clock report |
+| `make doc/placement.png` | the placement picture |
+
+`.ci/run` installs what it uses and runs `make test`. Each flow stage writes its database under
+build/ and is rebuilt only when the content of its inputs changes.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; rtl/fle_h3_pkg.sv is written by scripts/gen_h3.py |
+| sim/ | our own simulation models of the SRAM macro and the clock gate cell |
+| tb/ | the self-checking testbench and its reference model |
+| model/ | Murphi models of the credit links and the insert pipeline |
+| constraints/ | SDC for the `func` and `shift` modes and for the flow |
+| flow/ | synthesis settings and the Tcl stages from floorplan on |
+| signoff/ | the sign-off configuration, the locked limits and the open items |
+| scripts/ | the project's own checks and small generators |
+| tests/ | benches and bad cases of the own checks |
+| doc/ | specification, interface, design review, models and integration notes |
+| runs/ | the run table and the records of runs that decided something |
+
+## Open items
+
+- Clock tree, routing, GDS and a whole `signoff` run of the base revision.
+- The trimmed revision (the strip returned as an ECO) and the hand-off views of both revisions.
+- IR drop with the workload's activity and 6 mW an SRAM.
+- RTL freeze.
