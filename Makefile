@@ -43,6 +43,7 @@ model:
 
 # FLOW
 include flow/flow.mk
+include flow/backend.mk
 
 # PROJECT CHECKS
 include scripts/checks.mk
@@ -56,6 +57,15 @@ early: build/fle/base/3_place.odb
 
 ci:
 	.ci/run
+
+# The whole sign-off of the base revision from a clean checkout: the flow to GDS, the sign-off command and the
+# project's own checks on the final layout.
+FINAL_DB := build/fle/base/final.odb
+
+signoff: build/fle/base/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fle
+	$(MAKE) checks SCAN_DB=$(FINAL_DB) SLVT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB)
+	FLE_CHECK_DB=$(FINAL_DB) openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
 # The test command of every landing: bench and mutants, the flow through placement, the early sign-off of the
 # placed database and the floorplan and scan targets.

@@ -49,3 +49,14 @@ reason = "scan flops are swapped and stitched after placement; the RTL holds the
 # POWER
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree, clocked by the launching tree"
+
+[[allow]]
+what = "unread_input"
+names = ["fid_data[20]", "fid_data[21]", "fid_data[22]", "fid_data[23]", "fid_data[24]", "fid_data[25]", "fid_data[26]", "fid_data[27]", "fid_data[28]", "fid_data[29]", "fid_data[30]", "fid_data[31]"]
+reason = "reserved bits of the free-ID word, which the specification says the engine ignores"

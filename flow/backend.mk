@@ -1,0 +1,75 @@
+FLE_HANDOFF := build/handoff/$(notdir $(FLE_BUILD))
+FLE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLE_LEFS := $(FLE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(subst VT,,$(FLE_VT)),$(FLE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLE_PLATFORM)/lef/fakeram_256x128.lef
+FLE_GDS_CELLS := $(foreach vt,$(subst VT,,$(FLE_VT)),$(FLE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLE_BACKEND_COMMON = $(FLE_SCRIPTS)/load.tcl $(FLE_SCRIPTS)/corners.tcl constraints/fle_flow.sdc
+
+FLE_CTS_INPUTS = $(FLE_BUILD)/3_place.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/cts.tcl
+FLE_ROUTE_INPUTS = $(FLE_BUILD)/4_cts.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/route.tcl
+FLE_FINAL_INPUTS = $(FLE_BUILD)/5_route.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/final.tcl
+FLE_GDS_INPUTS = $(FLE_BUILD)/final.def $(FLE_PLATFORM)/KLayout/asap7.lyt $(FLE_SCRIPTS)/layout_image.py
+FLE_VIEWS_INPUTS = $(FLE_BUILD)/final.odb $(FLE_BUILD)/final.gds $(FLE_BUILD)/final.v $(FLE_SCRIPTS)/load.tcl \
+	$(FLE_SCRIPTS)/corners.tcl $(FLE_SCRIPTS)/views.tcl constraints/fle_func.sdc constraints/fle_shift.sdc
+
+$(FLE_BUILD)/cts.key: $(FLE_BUILD)/3_place.odb fle-force
+	$(call fle_key,$(FLE_CTS_INPUTS),)
+
+$(FLE_BUILD)/route.key: $(FLE_BUILD)/4_cts.odb fle-force
+	$(call fle_key,$(FLE_ROUTE_INPUTS),)
+
+$(FLE_BUILD)/final.key: $(FLE_BUILD)/5_route.odb fle-force
+	$(call fle_key,$(FLE_FINAL_INPUTS),)
+
+$(FLE_BUILD)/gds.key: $(FLE_BUILD)/final.def fle-force
+	$(call fle_key,$(FLE_GDS_INPUTS),$(FLE_VT))
+
+$(FLE_BUILD)/views.key: $(FLE_BUILD)/final.odb $(FLE_BUILD)/final.gds fle-force
+	$(call fle_key,$(FLE_VIEWS_INPUTS),)
+
+# CLOCK TREE
+$(FLE_BUILD)/4_cts.odb: $(FLE_BUILD)/cts.key
+	$(FLE_OPENROAD) $(FLE_SCRIPTS)/cts.tcl > $(FLE_BUILD)/4_cts.log 2>&1 || { tail -n 30 $(FLE_BUILD)/4_cts.log; false; }
+
+# ROUTING
+# The script raises its own thread count to 8 for detailed routing.
+$(FLE_BUILD)/5_route.odb: $(FLE_BUILD)/route.key
+	$(FLE_OPENROAD) $(FLE_SCRIPTS)/route.tcl > $(FLE_BUILD)/5_route.log 2>&1 || { tail -n 30 $(FLE_BUILD)/5_route.log; false; }
+
+# FILL AND FINAL DATABASE
+$(FLE_BUILD)/final.odb: $(FLE_BUILD)/final.key
+	$(FLE_OPENROAD) $(FLE_SCRIPTS)/final.tcl > $(FLE_BUILD)/6_final.log 2>&1 || { tail -n 30 $(FLE_BUILD)/6_final.log; false; }
+
+$(FLE_BUILD)/final.def $(FLE_BUILD)/final.v: $(FLE_BUILD)/final.odb
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, or the stream loses its vias with only a
+# warning, so it is written beside the DEF. The SRAMs have no layout and stay empty cells.
+$(FLE_BUILD)/final.gds: $(FLE_BUILD)/gds.key
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLE_PLATFORM)/KLayout/asap7.lyt \
+		--output $(FLE_BUILD)/klayout.lyt --lef-files $(FLE_LEFS) --reference-dir $(FLE_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fle_top -rd in_def=$(FLE_BUILD)/final.def \
+		-rd in_files="$(FLE_GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLE_BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLE_BUILD)/6_gds.log 2>&1 \
+		|| { tail -n 30 $(FLE_BUILD)/6_gds.log; false; }
+	klayout -zz -rd gds=$@ -rd layers=$(FLE_PLATFORM)/KLayout/asap7.lyp -rd png=doc/layout.png \
+		-r $(FLE_SCRIPTS)/layout_image.py >> $(FLE_BUILD)/6_gds.log 2>&1 || { tail -n 30 $(FLE_BUILD)/6_gds.log; false; }
+
+# HAND-OFF VIEWS
+# One session for each Liberty corner and one for each mode's constraints.
+$(FLE_HANDOFF)/fle_top.lef: $(FLE_BUILD)/views.key
+	mkdir -p $(FLE_HANDOFF)
+	for view in SS FF func shift; do \
+		FLE_VIEW=$$view $(FLE_OPENROAD) $(FLE_SCRIPTS)/views.tcl > $(FLE_BUILD)/7_views_$$view.log 2>&1 \
+			|| { tail -n 30 $(FLE_BUILD)/7_views_$$view.log; exit 1; }; \
+	done
+	cp $(FLE_BUILD)/final.gds $(FLE_HANDOFF)/fle_top.gds
+	cp $(FLE_BUILD)/final.v $(FLE_HANDOFF)/fle_top.v
+
+.PHONY: cts route final gds views
+cts: $(FLE_BUILD)/4_cts.odb
+route: $(FLE_BUILD)/5_route.odb
+final: $(FLE_BUILD)/final.odb
+gds: $(FLE_BUILD)/final.gds
+views: $(FLE_HANDOFF)/fle_top.lef

@@ -1,0 +1,215 @@
+source flow/scripts/load.tcl
+
+# Liberty of each named corner (SS, TT or FF) under that corner's name, with the SRAM's only view in every one
+proc read_corner_libraries {corners} {
+  global platform_dir vt_flavors
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  set lib_dir $platform_dir/lib/NLDM
+  foreach corner $corners {
+    foreach flavor $vt_flavors {
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $flavor $corner]
+      }
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  }
+}
+
+# Database of an earlier stage with its corners loaded and the clock tree taken as built
+proc load_built_stage {name corners} {
+  global build_dir
+  read_corner_libraries $corners
+  read_db $build_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc constraints/fle_flow.sdc
+  apply_flow_settings
+}
+
+# PORT REGISTERS
+# Registers that the port budgets are timed against, by clock: the first register behind each budgeted input
+# and the last one ahead of each budgeted output.
+proc port_registers {} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+  }
+  set pins {}
+  foreach port [get_ports {req_* res_* fid_* ntf_* s_axi_*}] {
+    if {[get_property $port direction] eq "input"} {
+      set registers [get_fanout -from $port -endpoints_only -flat -only_cells]
+    } else {
+      set registers [get_fanin -to $port -startpoints_only -flat -only_cells]
+    }
+    foreach register $registers {
+      set name [get_full_name $register]
+      if {[dict exists $clock_pins $name]} {
+        dict set pins [dict get $clock_pins $name] 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+# CLOCK ARRIVALS
+# Arrivals as sign-off measures them: each register's clock pin midway between early and late, SRAMs apart.
+# Prints per clock and corner the spread and mean, and how far the port registers stand from that mean.
+proc report_clock_arrivals {corners {file ""}} {
+  set lines {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set port_pins [port_registers]
+  lappend lines [format "%-8s %-4s %6s %8s %8s %8s %8s %10s" clock corner sinks "min ps" "mean ps" "max ps" \
+    "skew ps" "port ps"]
+  foreach clock {clk axi_clk} {
+    foreach corner $corners {
+      set times {}
+      set port_times {}
+      dict for {pin by_corner} [dict get $latencies $clock] {
+        set time [expr {[dict get $by_corner $corner] * 1e12}]
+        lappend times $time
+        if {[get_full_name $pin] in $port_pins} {
+          lappend port_times $time
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set port_offset 0.0
+      foreach time $port_times {
+        set port_offset [expr {max($port_offset, abs($time - $mean))}]
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      lappend lines [format "%-8s %-4s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $clock $corner [llength $times] \
+        $low $mean $high [expr {$high - $low}] $port_offset]
+    }
+  }
+  set text [join $lines \n]
+  puts $text
+  if {$file ne ""} {
+    set channel [open $file w]
+    puts $channel $text
+    close $channel
+  }
+}
+
+# SRAM clock lead over the mean of its tile's registers, at each corner
+proc report_sram_leads {corners {file ""}} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set lines [list [format "%-36s %s" sram [join [lmap corner $corners {format "%8s" "$corner ps"}] " "]]]
+  foreach cell [get_cells -filter "ref_name == fakeram_256x128" *] {
+    set name [get_full_name $cell]
+    regexp {^g_tile\[(\d)\]} $name -> way
+    set row [format "%-36s" $name]
+    set sram [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/clk] vertices] 0] rise]
+    foreach corner $corners {
+      set times {}
+      dict for {pin by_corner} $latencies {
+        if {[string first "g_tile\[$way\]" [get_full_name $pin]] == 0} {
+          lappend times [dict get $by_corner $corner]
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      append row [format " %8.1f" [expr {($mean - [dict get $sram clk $corner]) * 1e12}]]
+    }
+    lappend lines $row
+  }
+  set text [join $lines \n]
+  puts $text
+  if {$file ne ""} {
+    set channel [open $file a]
+    puts $channel \n$text
+    close $channel
+  }
+}
+
+# CELLS, AREA AND TIMING
+proc report_stage_summary {stage corners} {
+  global build_dir
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set used_area 0.0
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set used_area [expr {$used_area + $area}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match HB* [$master getName]]} {
+      incr hold_cells
+    }
+  }
+  set core_area [polygon_area [$block getCoreAreaPolygon]]
+  set lines {}
+  lappend lines [format "placed cells        %d (taps, fill and SRAMs apart)" $cells]
+  lappend lines [format "delay cells         %d" $hold_cells]
+  lappend lines [format "cell area           %.1f um2" $cell_area]
+  lappend lines [format "utilization         %.1f %%" [expr {100.0 * $used_area / $core_area}]]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+      [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {min(0.0, [sta::worst_slack_scene $scene min]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  set text [join $lines \n]
+  puts $text
+  set channel [open $build_dir/reports/${stage}_summary.txt w]
+  puts $channel $text
+  close $channel
+}
+
+proc polygon_area {polygon} {
+  set points [$polygon getPoints]
+  set count [$points size]
+  set twice 0
+  for {set index 0} {$index < $count} {incr index} {
+    set this [$points get $index]
+    set next [$points get [expr {($index + 1) % $count}]]
+    set twice [expr {$twice + [$this x] * [$next y] - [$next x] * [$this y]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {abs($twice) / 2.0 / $dbu / $dbu}]
+}
+
+# HOLD LEFTOVERS
+# repair_timing leaves a few hold misses that it cannot buffer (RSZ-0064). Each gets a delay cell at its own
+# pin, for up to six rounds. The cells are named after the stage, which must differ between calls.
+proc add_hold_delays {corner stage parasitics} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set count 0
+  for {set round 0} {$round < 6} {incr round} {
+    set misses [find_timing_paths -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max 0]
+    if {![llength $misses]} {
+      return
+    }
+    foreach path_end $misses {
+      set pin [get_property $path_end endpoint]
+      if {![llength [get_cells -quiet -of_objects $pin]]} {
+        continue
+      }
+      set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+      set name ${stage}_hold_delay_[incr count]
+      set cell [odb::dbInst_create $block $master $name]
+      lassign [$iterm getAvgXY] found x y
+      $cell setLocation $x [expr {$y - $y % $row_height}]
+      $cell setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block $name]
+      [$cell findITerm A] connect [$iterm getNet]
+      [$cell findITerm Y] connect $delayed
+      $iterm connect $delayed
+    }
+    estimate_parasitics -$parasitics
+  }
+}

@@ -1,0 +1,310 @@
+source flow/scripts/corners.tcl
+set corners {SS FF}
+read_corner_libraries $corners
+read_db $build_dir/3_place.odb
+read_sdc constraints/fle_flow.sdc
+apply_flow_settings
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocked the SRAMs over 100 ps away from their tiles.
+# Their clock pins leave the net here and join their tile's tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    lappend srams [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+
+# TREES
+# Buffers of the BUFx12 class on M5 and above keep the insertion short. The root nets take the default
+# double-spacing rule.
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals $corners
+
+# AXI CLOCK DELAY
+# The chip delivers both clocks with matched arrivals, and crossings are timed as one core period, so the AXI
+# tree, which has a tenth of the core's sinks, is lengthened at its root until the two means agree at SS. The
+# loop watches the arrival at the tree's first buffer, which every AXI register follows.
+set axi_port [$block findBTerm axi_clk]
+set root_input [lindex [lmap iterm [[$axi_port getNet] getITerms] {
+  expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+}] 0]
+set axi_delays 0
+proc add_axi_delay {} {
+  set port [[ord::get_db_block] findBTerm axi_clk]
+  set y [ord::dbu_to_microns [[$port getBBox] yMin]]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -buffer_name axi_clk_delay_$::axi_delays -location [list [expr {3.0 + $::axi_delays}] $y]
+  estimate_parasitics -placement
+  incr ::axi_delays
+}
+
+set gap [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival axi_clk SS]}]
+set start [get_property [sta::find_pin $root_input] arrival_max_rise]
+set rise 0.0
+set step 17.0
+while {$gap - $rise > $step / 2} {
+  add_axi_delay
+  set step [expr {[get_property [sta::find_pin $root_input] arrival_max_rise] - $start - $rise}]
+  set rise [expr {$rise + $step}]
+}
+if {[mean_clock_arrival clk SS] - [mean_clock_arrival axi_clk SS] > $step / 2} {
+  add_axi_delay
+}
+puts [format "AXI tree lengthened by %d buffers, %.1f ps from the core mean at SS, %.1f ps at FF" $axi_delays \
+  [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival axi_clk SS]}] \
+  [expr {[mean_clock_arrival clk FF] - [mean_clock_arrival axi_clk FF]}]]
+
+# SRAM CLOCK LEAD
+# Each SRAM is clocked about 50 ps ahead of its tile's registers at SS, which gives the read and compare that
+# time. A buffer at its clock pin is fed from the ungated core tree, from the net whose arrival lands the pin
+# nearest that lead.
+set lead 50.0
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc late_arrival {pin_name} {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+# The candidates for a tile are the ungated nets above its registers. A gated branch is followed up through
+# its clock gate, and the nets below the gate are dropped.
+proc tile_tree_nets {way} {
+  set prefix "g_tile\\\[$way\\\]"
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[string first $prefix [$inst getName]] != 0 || $clock_pin eq "NULL"} {
+      continue
+    }
+    set chain {}
+    set net [$clock_pin getNet]
+    while {$net ne "NULL"} {
+      lappend chain $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match ICG* $master]} {
+        set chain {}
+        set net [[$cell findITerm CLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        set net [[$cell findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    foreach net $chain {
+      dict set found $net 1
+    }
+  }
+  return [dict keys $found]
+}
+
+set tile_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set pin_name [get_full_name $pin]
+  if {[regexp {^g_tile\[(\d)\]} $pin_name -> way]} {
+    dict lappend tile_arrivals $way [late_arrival $pin_name]
+  }
+}
+
+foreach entry $srams {
+  lassign $entry sram
+  set name [$sram getName]
+  regexp {^g_tile\\\[(\d)} $name -> way
+  set times [dict get $tile_arrivals $way]
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $lead}]
+
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
+  set buffer_name [regsub -all {[\\\[\]]} [string map {. _} $name] ""]_clock
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  $buffer setLocation $x [expr {$y - $y % $row_height}]
+  $buffer setPlacementStatus PLACED
+  set buffer_output [odb::dbNet_create $block $buffer_name]
+  $buffer_output setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_output
+  $clock_pin connect $buffer_output
+
+  # A candidate net is tapped at its sink nearest the pin, where its arrival is known. The stub to the buffer
+  # adds about 0.0017 ps per um squared on M5, and the buffer about 45 ps at SS into the SRAM's 25 fF. Stubs
+  # over 100 um loaded the upper tree enough to move the port registers by 10 ps.
+  set ranked {}
+  foreach net [tile_tree_nets $way] {
+    set nearest {}
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [ord::dbu_to_microns [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      }
+    }
+    lassign $nearest distance tap
+    if {$distance > 90.0} {
+      continue
+    }
+    set estimate [expr {[late_arrival $tap] + 0.0017 * $distance * $distance + 45.0}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $net]
+  }
+  if {![llength $ranked]} {
+    error "no tree net of tile $way within 90 um of the clock pin of $name"
+  }
+  set ranked [lsort -real -index 0 $ranked]
+
+  set best {}
+  foreach candidate [lrange $ranked 0 3] {
+    [$buffer findITerm A] connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set miss [expr {abs([late_arrival $name/clk] - $target)}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss [lindex $candidate 1]]
+    }
+  }
+  [$buffer findITerm A] connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts [format "%s fed from %s, %.1f ps ahead of its tile at SS" $name [[lindex $best 1] getName] \
+    [expr {$target + $lead - [late_arrival $name/clk]}]]
+}
+
+# RETAPPING
+# A clock pin is moved to another net of its own tree segment (below the same clock gate, or ungated), the one
+# whose nearest sink within 60 um arrives closest to the target at SS.
+proc segment_nets {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {[$sink isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc retap {iterm target} {
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach net [segment_nets $iterm] {
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal] || $sink eq $iterm} {
+        continue
+      }
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [ord::dbu_to_microns [expr {abs($sink_x - $x) + abs($sink_y - $y)}]]
+      if {$distance > 60.0} {
+        continue
+      }
+      set sink_name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+      set miss [expr {abs([late_arrival $sink_name] + 0.0017 * $distance * $distance - $target)}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $net]
+      }
+    }
+  }
+  if {[llength $best]} {
+    $iterm connect [lindex $best 1]
+  }
+}
+
+# USEFUL SKEW
+# The slot counter in the insert engine decodes into the enables of the filter's key clock gates and into the
+# hash stage. A clock gate sees its clock some 130 ps before the registers behind it, so those enables missed
+# by up to 210 ps once the tree was built. The counter's two flops are clocked about 180 ps early, which paths
+# into the counter (230 ps of slack) can give.
+foreach inst [$block getInsts] {
+  if {[string match u_engine.slot_count* [$inst getName]]} {
+    retap [$inst findITerm CLK] [expr {[late_arrival [$inst getName]/CLK] - 180.0}]
+  }
+}
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# Sign-off holds each clock's port registers within 30 ps of its mean arrival at every corner. The register
+# farthest from the mean at SS, if over 20 ps, is moved toward it within its own tree segment, one at a time,
+# because several moved onto one net at once pushed that net late.
+set port_pins [port_registers]
+for {set round 0} {$round < 10} {incr round} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set worst {0.0}
+  foreach clock {clk axi_clk} {
+    set mean [mean_clock_arrival $clock SS]
+    foreach pin_name $port_pins {
+      set pin [sta::find_pin $pin_name]
+      if {[dict exists $latencies $clock $pin]} {
+        set offset [expr {[dict get $latencies $clock $pin SS] * 1e12 - $mean}]
+        if {abs($offset) > abs([lindex $worst 0])} {
+          set worst [list $offset $pin_name]
+        }
+      }
+    }
+  }
+  lassign $worst offset pin_name
+  if {abs($offset) <= 20.0} {
+    break
+  }
+  set pin [sta::find_pin $pin_name]
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+  retap $iterm [expr {[late_arrival $pin_name] - $offset}]
+  estimate_parasitics -placement
+  puts [format "%s was %.1f ps from its clock's mean, now clocked from %s" $pin_name $offset \
+    [[$iterm getNet] getName]]
+}
+report_clock_arrivals $corners
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean arrival of each clock's registers, so the constraints are read again now
+# that the tree exists.
+set ::clock_tree_built 1
+read_sdc constraints/fle_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup is repaired at SS and hold at both corners. The HB delay cells are freed for hold only, where they
+# serve the SRAM inputs behind the clock lead.
+repair_timing -setup -repair_tns 100 -max_iterations 500 -verbose
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
+add_hold_delays FF cts placement
+set_dont_use [get_lib_cells */HB*xp67*]
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_arrivals $corners $build_dir/reports/4_cts_tree.txt
+report_sram_leads $corners $build_dir/reports/4_cts_tree.txt
+report_stage_summary 4_cts $corners
+report_clock_skew -setup -scenes SS > $build_dir/reports/4_cts_skew.rpt
+report_clock_skew -hold -scenes FF >> $build_dir/reports/4_cts_skew.rpt
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $build_dir/reports/4_cts_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build_dir/reports/4_cts_hold.rpt
+
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,85 @@
+source flow/scripts/corners.tcl
+set corners {SS FF}
+load_built_stage 4_cts $corners
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set period 833.3
+
+# GLOBAL ROUTE
+# Signals take M2 to M7 and clocks M4 to M7, as set with the flow's settings. M8 and M9 carry only power.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+set congestion_report $build_dir/reports/5_congestion.rpt
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose} message]} {
+  write_db $build_dir/5_1_grt_failed.odb
+  error "global route left overflow, see $congestion_report: $message"
+}
+
+# REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+report_stage_summary 5_1_grt_before_repair $corners
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 500
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin 10 -max_iterations 300
+add_hold_delays FF grt placement
+set_dont_use [get_lib_cells */HB*xp67*]
+detailed_placement
+check_placement -verbose
+# The incremental pass runs no congestion iterations and can stop on a few hot gcells that a full pass clears,
+# so the repaired design is routed again from scratch.
+catch {global_route -end_incremental -allow_congestion}
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report} message]} {
+  write_db $build_dir/5_1_grt_failed.odb
+  error "global route after repair left overflow, see $congestion_report: $message"
+}
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules and the library has no diode, so this repairs nothing
+# there. It is kept for a kit that has them.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
+} else {
+  puts "No antenna rules in the technology, repair_antennas skipped"
+}
+
+estimate_parasitics -global_routing
+report_clock_arrivals $corners $build_dir/reports/5_1_grt_tree.txt
+report_sram_leads $corners $build_dir/reports/5_1_grt_tree.txt
+report_stage_summary 5_1_grt $corners
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $build_dir/reports/5_1_grt_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build_dir/reports/5_1_grt_hold.rpt
+write_db $build_dir/5_1_grt.odb
+
+# GATE FOR DETAILED ROUTE
+# Detailed routing takes most of the run, so it starts only with setup within 5% of the period at SS.
+set setup_slack [sta::worst_slack_scene [sta::find_scene SS] max]
+if {$setup_slack < -0.05 * $period} {
+  error [format "setup slack %.1f ps at global route is beyond 5%% of the period, detailed route not started" \
+    $setup_slack]
+}
+
+# DETAILED ROUTE
+set_thread_count 8
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+set_thread_count 4
+
+check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
+set violations 0
+if {[file exists $build_dir/reports/5_route_drc.rpt]} {
+  set channel [open $build_dir/reports/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "detailed route left $violations violations"
+
+write_db $build_dir/5_route.odb
