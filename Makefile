@@ -65,6 +65,7 @@ FINAL_DB := build/fle/base/final.odb
 signoff: build/fle/base/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/fle
 	$(MAKE) checks SCAN_DB=$(FINAL_DB) SLVT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB)
+	$(MAKE) check-clock-report-case CLOCK_DB=$(FINAL_DB)
 	FLE_CHECK_DB=$(FINAL_DB) openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 
 # The test command of every landing: bench and mutants, the flow through placement, the early sign-off of the
@@ -73,8 +74,8 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early build/fle/base/3_place.odb
-	$(MAKE) check-floorplan
-	$(MAKE) checks-cases
+	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) check-scan-flush-case check-reset-xcheck-case check-slvt-share-case
 
 clean:
 	rm -rf build/bench build/fle

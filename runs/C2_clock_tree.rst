@@ -29,4 +29,9 @@ remain:
   of the plan.
 * Tile 3 bank 0 leads by only 16 ps at SS and 0.5 ps at FF, so its inputs rely on hold buffers.
 
+The tree was then rebuilt with the script's later changes (port registers moved toward their
+clock's mean one at a time), which gave SS setup WNS -8.6 ps (TNS -21 ps) and FF hold -11.1 ps,
+but left the ``clk`` port registers up to 80.4 ps from the mean at SS. That tree is the start of
+run R1.
+
 Not checked: timing on routed parasitics (run R1).

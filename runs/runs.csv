@@ -7,3 +7,5 @@ P4,uncommitted,placement,-79.0,-104575,36.4,,,6936.6,41591,52.2,filter keys on p
 P5,uncommitted,placement,-19.7,-1847,34.7,,,6622.2,38142,51.3,arrival writes the first free entry; gated again
 P6,f5ed1f6,placement,-24.5,-910.4,32.7,,,6582.6,37948,51.2,filter key chosen a cycle ahead; engine start path worst
 P7,f7dfe39,placement,-16.9,-439.6,36.1,,,6573.4,37773,46.8,outline resized to 262 x 198 from P6's area
+C2,f7dfe39,clock tree,-8.6,-21.0,-11.1,,,7044.6,40408,48.1,tree rebuilt after port-register moves; clk port registers 80 ps from mean
+R1,f7dfe39,global route,-96.8,-14977,-9.1,0,,7087.9,40829,48.2,after repair and full reroute; detailed route stopped

@@ -62,7 +62,7 @@ write_db $build_dir/5_1_grt.odb
 
 # GATE FOR DETAILED ROUTE
 # Detailed routing takes most of the run, so it starts only with setup within 5% of the period at SS.
-set setup_slack [sta::worst_slack_scene [sta::find_scene SS] max]
+set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
 if {$setup_slack < -0.05 * $period} {
   error [format "setup slack %.1f ps at global route is beyond 5%% of the period, detailed route not started" \
     $setup_slack]

@@ -16,8 +16,8 @@ set pin [lindex [[$block findBTerm fid_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer [ord::microns_to_dbu 124.8] [ord::microns_to_dbu 140.0] \
-  [ord::microns_to_dbu 125.0] [ord::microns_to_dbu 140.024]
+odb::dbBox_create $pin $layer [ord::microns_to_dbu 130.8] [ord::microns_to_dbu 140.0] \
+  [ord::microns_to_dbu 131.0] [ord::microns_to_dbu 140.024]
 
 file mkdir $build_dir/tests
 write_db $build_dir/tests/floorplan_rotated_sram.odb

@@ -17,9 +17,11 @@ interfaces west of the empty strip, and the notch at the north-east.
 ## Status
 
 The full-size RTL passes its testbench, coverage and mutants, and the flow reaches a placed
-database on the designed floorplan. The block is **not signed off**: no clock tree, routing or
-GDS has been signed off yet, and no whole `signoff` run has been made. The RTL is not frozen. The
-figures below come from commit f7dfe39 (placement) and from the bench at the same RTL.
+database on the designed floorplan. A clock tree was built (run C2) and global routing reached no
+overflow (run R1), but setup on global-route parasitics is 96.8 ps short. The block is **not
+signed off**: no detailed routing, GDS or whole `signoff` run has been made, and the RTL is not
+frozen. The figures below come from commit f7dfe39 (placement, tree and global route) and from the
+bench at the same RTL. signoff/pending lists the measured misses.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ figures below come from commit f7dfe39 (placement) and from the bench at the sam
 |---|---|---|---|
 | Core clock | 1.2 GHz, 833 ps | placed WNS -16.9 ps, TNS -440 ps at SS 0.63 V 100 C, func, 5% OCV, 25 ps uncertainty, ideal clocks | run P7 |
 | AXI clock | 600 MHz from `clk` | timed with the core clock in the same runs | run P7 |
-| Setup at SS with OCV, hold at SS and FF | slack >= 0 | not measured: no clock tree yet | open |
+| Setup at SS with OCV, hold at SS and FF | slack >= 0 | after the tree: -8.6 ps setup SS, -11.1 ps hold FF; global route: -96.8 ps setup, -9.1 ps hold (not signed off) | runs C2, R1 |
 | Port budgets (`req` 300, `res` 350, `fid`/`ntf` 400, `s_axi` 750 ps) | as stated | in the SDC; `signoff --early` passes sdc, constrained and exceptions | early run on P7 |
 | Lookup latency | at most 8 cycles | 8 (7 in phase) | bench, `+test=workload` |
 | Lookup interval | 2 cycles | 2.000 | bench, `+test=workload` |
@@ -80,7 +82,7 @@ build/ and is rebuilt only when the content of its inputs changes.
 
 ## Open items
 
-- Clock tree, routing, GDS and a whole `signoff` run of the base revision.
+- Setup on routed parasitics, port-register spread after the tree, detailed routing, GDS and a whole `signoff` run of the base revision.
 - The trimmed revision (the strip returned as an ECO) and the hand-off views of both revisions.
 - IR drop with the workload's activity and 6 mW an SRAM.
 - RTL freeze.
