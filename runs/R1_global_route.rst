@@ -35,3 +35,16 @@ route timing is within 5% of the period.
 Not done: detailed routing, fill, GDS, views and a whole sign-off run. The next step is to read the
 global-route paths (the worst endpoints were queue slot words and engine stash words) and repair
 on global-route parasitics before the tree is fixed.
+
+A second route of an earlier placement (38,142 cells, first outline) gave -41.9 ps at SS and -9.9 ps
+hold at FF after global-route repair, with no overflow. Its detailed route was stopped by the
+machine for lack of memory at 22.6 GB, 80% through the first pass (22,387 markers). The causes seen
+there also apply to R1:
+
+* Level-4 clock buffer ``clkbuf_4_8__f_clk_regs`` was placed about 110 um from its eight leaves.
+  On global-route parasitics that stage costs 117 ps at 374 ps slew, and it pushes the port
+  registers to 51 ps from the mean. Changing the tree builder's buffer distance did not cure it. It
+  needs repeaters or the buffer moved to its loads after the tree.
+* Tile 3's SRAM clock pins sit at the far north end, and no tap of the tree within 90 um gives the
+  right arrival. Its lead is about 10 ps at SS.
+* ``u_ntf_tx.ntf_data[24]`` was placed at x 198 among tile 1, far from the east column.

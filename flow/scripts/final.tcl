@@ -5,13 +5,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # FILL
-# Decaps go first and plain fillers close the gaps, down to the half-width filler, so every row is full. The
-# kit's cells carry only their rails on M1, so they join the routed design without new wires.
+# Decaps go first and plain fillers close the gaps, down to the half-width filler, so every row is full. Each
+# threshold flavor needs its own fillers, since a gap takes the implant of its neighbors. The kit's cells carry
+# only their rails on M1, so they join the routed design without new wires.
 set fill_masters {}
-foreach size {10 6 4 2 1} {
-  lappend fill_masters DECAPx${size}_ASAP7_75t_$primary_suffix
+foreach flavor $vt_flavors {
+  set suffix [string map {VT ""} $flavor]
+  foreach size {10 6 4 2 1} {
+    lappend fill_masters DECAPx${size}_ASAP7_75t_$suffix
+  }
+  lappend fill_masters FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
 }
-lappend fill_masters FILLER_ASAP7_75t_$primary_suffix FILLERxp5_ASAP7_75t_$primary_suffix
 filler_placement $fill_masters
 check_placement -verbose
 
