@@ -45,7 +45,7 @@ $(FLE_BUILD)/5_1_grt.odb: $(FLE_BUILD)/grt.key
 	$(FLE_OPENROAD) $(FLE_SCRIPTS)/grt.tcl > $(FLE_BUILD)/5_1_grt.log 2>&1 || { tail -n 30 $(FLE_BUILD)/5_1_grt.log; false; }
 
 # DETAILED ROUTE
-# The script raises its own thread count to 8 for detailed routing.
+# The script raises its own thread count to 12 for detailed routing.
 $(FLE_BUILD)/5_route.odb: $(FLE_BUILD)/route.key
 	$(FLE_OPENROAD) $(FLE_SCRIPTS)/detail_route.tcl > $(FLE_BUILD)/5_route.log 2>&1 || { tail -n 30 $(FLE_BUILD)/5_route.log; false; }
 

@@ -48,7 +48,7 @@ reason = "scan flops are swapped and stitched after placement; the RTL holds the
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # STRUCTURE
 [[allow]]

@@ -20,8 +20,8 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-# Buffers of the BUFx12 class on M5 and above keep the insertion short. The root nets take the default
-# double-spacing rule.
+# Buffers of the BUFx12 class on M5 and above keep the insertion short. The tree's nets take the default
+# double-spacing rule; the short ones lose it below.
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -100,6 +100,74 @@ proc split_long_clock_nets {limit radius} {
 split_long_clock_nets 60.0 25.0
 estimate_parasitics -placement
 puts "$repeaters clock repeaters added"
+report_clock_arrivals $corners
+
+# CLOCK GATE SPREAD
+# Run R4: the filter's 16 key clock gates and their root buffers stood in one 3 x 3 um block beside the
+# compare logic, and the queue's 14 in another; detailed route spent its last three hours there. Each group is
+# laid on a grid of 3 um pitch about its centre, each root buffer beside its gate, and legalization keeps two
+# sites free on each side of them.
+proc spread_clock_gates {pattern pitch} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    set root {}
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set root [lindex $loads 0]
+    }
+    lassign [$inst getLocation] x y
+    lappend pairs [list [ord::dbu_to_microns $y] [ord::dbu_to_microns $x] $inst $root]
+  }
+  if {![llength $pairs]} {
+    error "no clock gate matches $pattern"
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 1}]] / [llength $pairs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 0}]] / [llength $pairs]}]
+  set side [expr {int(ceil(sqrt([llength $pairs])))}]
+  set moved {}
+  set index 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair - - gate root
+    set x [expr {$centre_x + ($index % $side - ($side - 1) / 2.0) * $pitch}]
+    set y [expr {$centre_y + ($index / $side - ($side - 1) / 2.0) * $pitch}]
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    lappend moved [$gate getName]
+    if {$root ne ""} {
+      $root setLocation [ord::microns_to_dbu [expr {$x + 1.5}]] [ord::microns_to_dbu $y]
+      lappend moved [$root getName]
+    }
+    incr index
+  }
+  puts [format "%s: %d clock gates spread about (%.1f, %.1f)" $pattern [llength $pairs] $centre_x $centre_y]
+  return $moved
+}
+
+# The wide rule buys a clock net under 20 um no delay, and the gates' outputs and short roots sat in the crowded
+# windows with it.
+proc drop_short_clock_rules {limit} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < $limit} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "wide rule taken off $dropped clock nets under $limit um"
+}
+
+set spread [concat [spread_clock_gates {u_filter.g_key*} 3.0] [spread_clock_gates {u_queue.g_slot*} 3.0]]
+set_placement_padding -instances [lmap name $spread {sta::find_instance $name}] -left 2 -right 2
+drop_short_clock_rules 20.0
+estimate_parasitics -placement
 report_clock_arrivals $corners
 
 # AXI CLOCK DELAY

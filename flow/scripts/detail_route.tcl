@@ -20,7 +20,9 @@ if {$setup_slack < -0.08 * $period} {
 puts [format "setup slack %.1f ps at global route, detailed route started" $setup_slack]
 
 # DETAILED ROUTE
-set_thread_count 8
+# 12 threads, alone on the machine: the first passes of run R4 kept 8 threads busy for 111 minutes at up to
+# 27 GB.
+set_thread_count 12
 # The marker report is written after every pass, so a slow route can be read while it runs. The route ends
 # after 30 passes, markers or not, and writes its database, so the ECO stage can take the last markers: run R4
 # reached 3 markers after 26 passes and was still at 2 in its 32nd.
