@@ -14,3 +14,4 @@ R2,47db389,global route,-59.2,-3979.3,-0.9,0,,7075.5,40642,48.1,after repair; wo
 R3,47db389,detailed route,,,,0,2058,7075.5,40642,48.1,stopped by the session's end in its fifth pass; markers 33801 > 11181 > 9541 > 2058
 L1,47db389,logic checks,,,,,,,,,sign-off logic checks on R2's netlist; bench counter block reset and constant outputs fixed; rtl differs on notify bits [21:20]
 R4,47db389,detailed route,,,,0,1,7075.5,40642,48.1,stopped in pass 37 to land; 1 marker left beside the filter's clock-gate root buffers
+M1,f5ed1f6,mutants,,,,,,,,,four survivors of the bench at 146434d shown equivalent; bench unchanged
