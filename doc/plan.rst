@@ -462,6 +462,23 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M7, M8 and M9. Its block pins are the
 M9 straps. M5 straps cross every SRAM to reach its M4 supply pins.
 
+=====  ==========  ==========  ==========================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========================================
+M1/M2  0.018       row         rails
+M5     0.12        3.6         straps, via stacks to the M2 rails
+M6     0.288       5.4         straps
+M7     0.544       5.4         mesh
+M8/M9  1.6         21.6        mesh, M9 is the block pin
+=====  ==========  ==========  ==========================================
+
+The M5 pitch sets the rail length between via stacks, which dominates the drop. Straps at 1.8 um
+(M5) and 2.7 um (M6) gave 174,000 grid vias, and the M2-to-M5 stacks blocked so much of M3 and M4
+that detailed routing did not finish in five hours (run R4). At 3.6 and 5.4 um there are 92,000, and
+OpenROAD's analysis of the placed design at an activity of 0.2 read 1.1% on VDD and 1.0% on VSS,
+against 0.5% and 0.6% for the denser grid. Sign-off's ir check, with the workload's power, gives
+the figure that counts.
+
 The static IR budget is 3% of the supply on each rail (VDD and VSS), 21 mV at the nominal 0.7 V,
 measured from the block's M9 pins with 6 mW for each SRAM (48 mW) plus the logic's power from the
 workload. A chip-level drop up to those pins adds on top of ours, so the 3% is the block's share
