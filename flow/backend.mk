@@ -10,7 +10,7 @@ FLE_CTS_INPUTS = $(FLE_BUILD)/3_place.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/c
 FLE_GRT_INPUTS = $(FLE_BUILD)/4_cts.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/grt.tcl
 FLE_ROUTE_INPUTS = $(FLE_BUILD)/5_1_grt.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/detail_route.tcl
 FLE_ECO_INPUTS = $(FLE_BUILD)/5_route.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/route_eco.tcl
-FLE_FINAL_INPUTS = $(FLE_BUILD)/5_route.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/final.tcl
+FLE_FINAL_INPUTS = $(FLE_BUILD)/5_2_eco.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/final.tcl
 FLE_GDS_INPUTS = $(FLE_BUILD)/final.def $(FLE_PLATFORM)/KLayout/asap7.lyt $(FLE_SCRIPTS)/layout_image.py
 FLE_VIEWS_INPUTS = $(FLE_BUILD)/final.odb $(FLE_BUILD)/final.gds $(FLE_BUILD)/final.v $(FLE_SCRIPTS)/load.tcl \
 	$(FLE_SCRIPTS)/corners.tcl $(FLE_SCRIPTS)/views.tcl constraints/fle_func.sdc constraints/fle_shift.sdc
@@ -27,7 +27,7 @@ $(FLE_BUILD)/route.key: $(FLE_BUILD)/5_1_grt.odb fle-force
 $(FLE_BUILD)/eco.key: $(FLE_BUILD)/5_route.odb fle-force
 	$(call fle_key,$(FLE_ECO_INPUTS),)
 
-$(FLE_BUILD)/final.key: $(FLE_BUILD)/5_route.odb fle-force
+$(FLE_BUILD)/final.key: $(FLE_BUILD)/5_2_eco.odb fle-force
 	$(call fle_key,$(FLE_FINAL_INPUTS),)
 
 $(FLE_BUILD)/gds.key: $(FLE_BUILD)/final.def fle-force
@@ -50,8 +50,8 @@ $(FLE_BUILD)/5_route.odb: $(FLE_BUILD)/route.key
 	$(FLE_OPENROAD) $(FLE_SCRIPTS)/detail_route.tcl > $(FLE_BUILD)/5_route.log 2>&1 || { tail -n 30 $(FLE_BUILD)/5_route.log; false; }
 
 # ECO ON THE ROUTED DATABASE
-# Repair on extracted parasitics; only new, resized and moved cells are placed and routed again. Not yet in the
-# chain to final: its detailed route has not been run on a routed database.
+# Repair on extracted parasitics; only new, resized and moved cells are placed and routed again. The final
+# stage reads its database.
 $(FLE_BUILD)/5_2_eco.odb: $(FLE_BUILD)/eco.key
 	$(FLE_OPENROAD) $(FLE_SCRIPTS)/route_eco.tcl > $(FLE_BUILD)/5_2_eco.log 2>&1 || { tail -n 30 $(FLE_BUILD)/5_2_eco.log; false; }
 

@@ -15,7 +15,7 @@ R3,47db389,detailed route,,,,0,2058,7075.5,40642,48.1,stopped by the session's e
 L1,47db389,logic checks,,,,,,,,,sign-off logic checks on R2's netlist; bench counter block reset and constant outputs fixed; rtl differs on notify bits [21:20]
 R4,47db389,detailed route,,,,0,1,7075.5,40642,48.1,stopped in pass 37 to land; 1 marker left beside the filter's clock-gate root buffers
 M1,f5ed1f6,mutants,,,,,,,,,four survivors of the bench at 146434d shown equivalent; bench unchanged
-C4,47db389,clock tree,-11.1,-21.6,-6.0,,,7032.2,40239,48.0,flow de90ff0: M5/M6 straps at 3.6/5.4 um; filter and queue clock gates spread; 56 short clock nets without the wide rule
-R5,47db389,global route,-37.1,-2233.4,-14.2,0,,7065.8,40554,48.1,flow de90ff0: after repair; usage 20.4%; clk port registers 68.0 ps from mean
-R6,47db389,detailed route,,,,0,0,7065.8,40554,48.1,flow de90ff0: clean in pass 11 after 1 h 31 min at 12 threads; markers 25138 > 6862 > 5576 > 400 > 95
-S1,47db389,sign-off,-66.0,-7389.0,-61.3,0,0,7065.8,40554,48.1,flow de90ff0: whole run FAIL; slack clocks electrical fail; rtl open; drc lvs ir routing pass; hold -61.3 ps is shift-mode reset; func hold -16.5 ps
+C4,f5ed1f6,clock tree,-11.1,-21.6,-6.0,,,7032.2,40239,48.0,flow de90ff0: M5/M6 straps at 3.6/5.4 um; filter and queue clock gates spread; 56 short clock nets without the wide rule
+R5,f5ed1f6,global route,-37.1,-2233.4,-14.2,0,,7065.8,40554,48.1,flow de90ff0: after repair; usage 20.4%; clk port registers 68.0 ps from mean
+R6,f5ed1f6,detailed route,,,,0,0,7065.8,40554,48.1,flow de90ff0: clean in pass 11 after 1 h 31 min at 12 threads; markers 25138 > 6862 > 5576 > 400 > 95
+S1,f5ed1f6,sign-off,-66.0,-7389.0,-61.3,0,0,7065.8,40554,48.1,flow de90ff0: whole run FAIL; slack clocks electrical fail; rtl open; drc lvs ir routing pass; hold -61.3 ps is shift-mode reset; func hold -16.5 ps

@@ -1,6 +1,6 @@
 source flow/scripts/corners.tcl
 set corners {SS FF}
-load_built_stage 5_route $corners
+load_built_stage 5_2_eco $corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -21,8 +21,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# RESET PORTS IN SHIFT MODE
+# In shift mode the tester drives rst_n and axi_rst_n as data, with no minimum input delay, into the first flop of
+# each reset synchronizer. The flow SDC leaves hold from them out, as func needs, and the core's first stage
+# missed hold by 61 ps at SS in shift mode (run S1), so here their hold is timed as the shift SDC times it.
+set reset_ports [get_ports {rst_n axi_rst_n}]
+sta::reset_path_cmd [sta::make_exception_from [sta::get_port_pins_error from $reset_ports] {} {} rise_fall] {} \
+  NULL min
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
+report_checks -path_delay min -from $reset_ports -group_path_count 2 -format end
+
 # REPAIR
+# Slew first: run S1 found 52 pins over the SDC's 320 ps at SS.
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 5 -max_iterations 200 -verbose
@@ -72,7 +85,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. The
 # nets that its message names lose their wires too, and the route runs again, three times at most.
-set_thread_count 8
+set_thread_count 12
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt -verbose 1} message]} {
     break
@@ -118,6 +131,7 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/5_2_eco.spef
 }
 report_stage_summary 5_2_eco $corners
+report_checks -path_delay min -from $reset_ports -group_path_count 2 -format end
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $build_dir/reports/5_2_eco_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build_dir/reports/5_2_eco_hold.rpt
