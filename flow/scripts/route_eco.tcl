@@ -4,12 +4,9 @@ load_built_stage 5_route $corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# EXTRACTION
-# The routed design is extracted with the platform's rules and the SPEF read for each corner on its own, so the
-# repair sees the wires that sign-off sees.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
+# PARASITICS
+# The routed wires, extracted in a session before this one, are read for each corner on its own, so the repair
+# sees the wires that sign-off sees.
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_route.spef
 }
@@ -123,6 +120,9 @@ if {[file exists $build_dir/reports/5_2_eco_drc.rpt]} {
 }
 puts "ECO detailed route left $violations violations"
 
+# The database is written before the extraction below, which would drop the router's patches.
+write_db $build_dir/5_2_eco.odb
+
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -135,4 +135,3 @@ report_checks -path_delay min -from $reset_ports -group_path_count 2 -format end
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $build_dir/reports/5_2_eco_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build_dir/reports/5_2_eco_hold.rpt
-write_db $build_dir/5_2_eco.odb
