@@ -712,7 +712,8 @@ module fle_tb;
         read_owed = 0;
       end
     end
-    if (ntf_valid && ntf_data[25:24] == 2'(EVENT_DROPPED)) begin
+    // Like the notify check, skip the cycles before a core reset takes hold, when a power-on word can leave.
+    if (ntf_valid && ntf_data[25:24] == 2'(EVENT_DROPPED) && !(cycle >= core_fall && cycle < core_fall + 5)) begin
       dropped_ids.push_back(ntf_data[19:0]);
       last_drop = cycle;
     end
