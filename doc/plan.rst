@@ -601,37 +601,37 @@ edge).
 Derivation from the routed area
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R2 measured the cells after the tree, global routing and repair:
+Run S2 measured the cells of the routed base revision after the tree, repair, routing and the ECO
+stage:
 
 =====================================  =============
 Item                                   Area (um2)
 =====================================  =============
-standard cells after repair (R2)       7,076
+standard cells, routed (S2)            7,069
 taps                                   175
 SRAMs                                  11,236
-total                                  18,487
-core at 50%                            36,974
+total                                  18,480
+core at 50%                            36,960
 =====================================  =============
 
-The cells grew 7.7% from placement (P7) to global route, not the 15% estimated. The L at 50% would
-then be a 257 x 195 um box (aspect 1.32, a quarter notched, core two rows in). We keep the
-262 x 198 box, 48.1% full at R2, because the trimmed revision needs the margin:
+The cells grew 7.5% from placement (P7) to the routed block, not the 15% estimated. The L at 50%
+would then be a 257 x 195 um box (aspect 1.32, a quarter notched, core two rows in). We keep the
+262 x 198 box, 48.1% full in S2, because the trimmed revision needs the margin:
 
 =====================================  ==============  ==============
 Figure                                 262 x 198 box   257 x 195 box
 =====================================  ==============  ==============
 core of the base L (um2)               38,402          36,974
-utilization, base, at R2               48.1%           50.0%
+utilization, base, routed (S2)         48.1%           50.0%
 strip (6% of the width x 99 um)        1,556           1,503
 core of the trimmed L (um2)            about 36,850    about 35,470
 utilization, trimmed, same cells       50.2%           52.1%
-ECO room to the trimmed 54% (um2)      about 1,410     about 670
+ECO room to the trimmed 54% (um2)      about 1,400     about 670
 =====================================  ==============  ==============
 
 The strip takes 15.72 um of the south leg's east edge. The trimmed revision keeps the netlist, so
 its cells stand at about 50.2% of the smaller core, and ECO sizing and buffering after the trim may
-add about 1,410 um2 before it reaches 54%. The final figures of the routed base revision are in the
-run table.
+add about 1,400 um2 before it reaches 54%.
 
 Learning rate
 -------------

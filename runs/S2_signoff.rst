@@ -68,3 +68,15 @@ Misses
   level-4 net ``clknet_4_12__leaf_clk_regs``, which drives them with 113 ps of slew. The next tree
   run must give such registers a buffer of their own.
 * rtl: the notify FIFO change (run T1).
+
+Run S3
+------
+
+``make signoff SIGNOFF_FLAGS=--record`` again at commit de02e4e, with the bench's change and the
+misses keyed in signoff/pending; the flow rebuilt nothing. It took 11 minutes::
+
+    SIGNOFF OPEN fle (not signed off): 25 passed; open: rtl, slack, clocks; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+gatesim passed 18 of 18, the other figures are S2's, and the own checks and the views passed
+again. runs/signoff.csv holds S3's figures.

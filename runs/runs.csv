@@ -19,3 +19,7 @@ C4,f5ed1f6,clock tree,-11.1,-21.6,-6.0,,,7032.2,40239,48.0,flow de90ff0: M5/M6 s
 R5,f5ed1f6,global route,-37.1,-2233.4,-14.2,0,,7065.8,40554,48.1,flow de90ff0: after repair; usage 20.4%; clk port registers 68.0 ps from mean
 R6,f5ed1f6,detailed route,,,,0,0,7065.8,40554,48.1,flow de90ff0: clean in pass 11 after 1 h 31 min at 12 threads; markers 25138 > 6862 > 5576 > 400 > 95
 S1,f5ed1f6,sign-off,-66.0,-7389.0,-61.3,0,0,7065.8,40554,48.1,flow de90ff0: whole run FAIL; slack clocks electrical fail; rtl open; drc lvs ir routing pass; hold -61.3 ps is shift-mode reset; func hold -16.5 ps
+E1,f5ed1f6,ECO,,,,,,7069.3,40576,48.1,flow b2d3a70: extraction in the repair session broke the routed wires; 2.4 million markers in the first pass; DRT-0206; no database
+E2,f5ed1f6,ECO,-11.1,-25.1,0.0,0,0,7069.3,40576,48.1,flow 0614f82: extraction in its own session; 507 nets rerouted clean in 51 min; stage's own extraction
+S2,f5ed1f6,sign-off,-11.1,-25.1,6.8,0,0,7069.3,40576,48.1,flow 0614f82: whole run FAIL; gatesim slack clocks fail; rtl open; electrical and hold met
+S3,f5ed1f6,sign-off,-11.1,-25.1,6.8,0,0,7069.3,40576,48.1,flow 0614f82 and bench de02e4e: whole run OPEN; 25 pass; slack clocks rtl open on their pending rows; gatesim 18 of 18

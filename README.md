@@ -8,48 +8,53 @@ from the counter block, moving older entries through the recirculation queue whe
 bucket is full. Software inserts, deletes and reads entries over AXI4-Lite. The block is hardened
 flat in ASAP7 at 1.2 GHz, with eight fakeram_256x128 SRAMs in an L-shaped outline.
 
-![Placement of the base revision (run P7)](doc/placement.png)
+![Routed base revision, M3 to M7 (run S2)](doc/layout.png)
 
-The picture is the placed database of run P7: the four way tiles (two SRAMs facing across a 12 um
-channel) in the two legs, the lookup, filter and insert logic in the corner quarter, the link
-interfaces west of the empty strip, and the notch at the north-east.
+The picture is the GDS of the base revision after the ECO stage (run S2), with M3 to M7 drawn:
+the M5 (blue), M6 (red) and M7 (green) straps over the whole L, and the signal wiring, densest over
+the lookup, filter and insert logic in the corner quarter and the channels of the four way tiles.
+The SRAMs have no layout in the kit and show only their pins. `make gds` redraws it.
 
 ## Status
 
-The full-size RTL passes its testbench, coverage and mutants, and is frozen at commit f5ed1f6 (see
-"Zaragoza-FLE specification", section RTL freeze), with one change due: the sign-off rtl check finds
-two notify bits that differ from the RTL from unreached states (run L1). The flow runs from
-synthesis through placement, the clock tree (run C3) and global route with repair (run R2: no
-overflow, setup -59.2 ps at SS). Detailed routing of R2 (run R4) came down to 1 marker after 32
-passes, beside the filter's clustered clock-gate root buffers, and was stopped in its 37th pass (5 h
-35 min) so that the session could land, so there is still no routed database, GDS, hand-off view or
-whole `signoff` run. The block is **not signed off**. The logic checks of `signoff` (size, equiv,
-crossings, structure, gate-level simulation) pass on the netlist after global route, and rtl fails
-as above (run L1). The ECO, fill, GDS and view stages are written but have not run on a routed
-database. The figures below come from commit 47db389 for the tree and global route, from the bench
-at the frozen RTL, and from run L1; signoff/pending lists the measured misses.
+The base revision goes from a clean checkout to GDS, the hand-off views and a whole `signoff` run
+with one `make signoff`. After the ECO stage (runs E2 and S2, flow of commit 0614f82, RTL f5ed1f6)
+the block fails sign-off on 11.1 ps of setup in 8 endpoints and on its `clk` port-register spread
+and clock-pin slew; drc, lvs, routing, ir, power, gate-level simulation and the logic checks pass.
+The block is **not signed off**: the last whole run (S3) ends SIGNOFF OPEN, with 25 checks passed
+and slack, clocks and rtl open on their rows of signoff/pending, each with its figure. The misses
+are also in the table below, and runs/S2_signoff.rst has both reports.
+
+The RTL is frozen (see doc/plan.rst, RTL freeze). The first full pass called for one RTL change,
+which lands after these runs: the notify FIFO keeps only the 22 bits of a notify word that carry
+information, so the sign-off rtl check passes (run T1 took it through global route).
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.2 GHz, 833 ps | global route: setup WNS -59.2 ps, TNS -3.98 ns at SS 0.63 V 100 C, func, 5% OCV, 25 ps uncertainty, propagated clocks (not met) | run R2 |
-| AXI clock | 600 MHz from `clk` | timed with the core clock in the same runs; trees within 6 ps of each other's mean at SS after the tree | runs C3, R2 |
-| Setup at SS with OCV, hold at SS and FF | slack >= 0 | after the tree: -11.2 ps setup SS, -6.0 ps hold FF; global route: -59.2 ps setup, -0.9 ps hold (not met) | runs C3, R2 |
-| Port registers within 30 ps of their clock's mean | 30 ps | clk 63.3 ps, axi_clk 29.8 ps at SS on global-route parasitics (clk not met) | run R2 |
-| Port budgets (`req` 300, `res` 350, `fid`/`ntf` 400, `s_axi` 750 ps) | as stated | in the SDC; `signoff --early` passes sdc, constrained and exceptions | early run on P7 |
-| Lookup latency | at most 8 cycles | 8 (7 in phase) | bench, `+test=workload` |
-| Lookup interval | 2 cycles | 2.000 | bench, `+test=workload` |
-| Learning, depth 14 | 16 cycles a flow to 85% | 5.79 | bench, `+test=workload` |
+| Core clock | 1.2 GHz, 833 ps | setup -11.1 ps at SS func, 8 endpoints, TNS -25.1 ps; TT and FF met (not met) | run S2 |
+| AXI clock | 600 MHz from `clk` | timed with the core clock; the two trees' means within 0.1 ps at SS | run S2 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +6.8 ps worst (func FF) | run S2 |
+| Port registers near their clock's mean | 5% of the period (41.7 ps) in sign-off, 30 ps in the plan | `clk` 51.3 ps at SS, 18 of 202 over (not met); `axi_clk` 27.7 ps | run S2 |
+| Clock-pin slew | 60 ps at TT | 113.3 ps on 30 `u_lookup` port registers (not met) | run S2 |
+| Data slew and capacitance | Liberty and SDC (320 ps) | met | run S2 |
+| Port budgets (`req` 300, `res` 350, `fid`/`ntf` 400, `s_axi` 750 ps) | as stated | sdc, constrained and exceptions pass | run S2 |
+| Lookup latency | at most 8 cycles | 8 (7 in phase) | bench, run S2 |
+| Lookup interval | 2 cycles | 2 | bench, run S2 |
+| Learning, depth 14 | 16 cycles a flow to 85% | 5.79 | bench, run S2 |
 | `RECIRC_DEPTH` | 8 to 14 | 14 | runs P1 to P3 |
-| Placed cells | about 50,000 (estimate) | 37,773 | run P7 |
-| SRAMs | eight 256 x 128 | eight fakeram_256x128, 11,236 um2 | run P7 |
-| SLVT share | at most 28% | 9.0% | run P7 |
-| Utilization, base | 50% | 46.8% after placement, 48.1% after global-route repair | runs P7, R2 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | run S2, CI |
+| Placed cells | about 50,000 (estimate) | 40,576 after the ECO stage | run S2 |
+| SRAMs | eight 256 x 128 | eight fakeram_256x128, 11,236 um2 | run S2 |
+| SLVT share | at most 28% | 9.1% | run S2, `make checks` |
+| Utilization, base | 50% of the L's core | 48.1% | run S2, floorplan check |
 | Utilization, trimmed | 54% | not built | open |
-| Static IR drop | 3% per rail at 6 mW an SRAM | not measured with the workload | open |
-| Scan | full scan, eight chains within 5% | 9,287 flops in 8 chains of 1,160 or 1,161, 245 lockup latches, flushed clean | placement of C3, `make check-scan-flush` |
-| Hand-off views, both revisions | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | open |
+| Static IR drop | 3% per rail at 6 mW an SRAM | 0.96% on VDD, 0.93% on VSS at the workload's 98.6 mW | run S2 |
+| DRC and LVS | clean | drc 0 in the 108 of 540 windows that the deck ran on; lvs clean, with metal traced to the pins (the kit has no LVS deck) | run S2 |
+| Scan | full scan, eight chains within 5% | 9,287 flops in 8 chains of 1,160 or 1,161, 245 lockup latches, flushed clean on the final netlist | run S2, `make checks` |
+| Hand-off views, base | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views`; not signed off | run S2 |
+| Hand-off views, trimmed | as above | not built | open |
 
 ## Building and testing
 
@@ -91,7 +96,8 @@ build/ and is rebuilt only when the content of its inputs changes.
 
 ## Open items
 
-- A complete detailed route: run R4 was stopped at 1 marker in the filter's clock-gate cluster, after hours in it and the queue's (runs/R4_detailed_route.rst names the fixes for the next tree and route). Then setup and the clk port-register spread on extracted parasitics, the ECO stage, GDS and the whole `signoff` run of the base revision (`make signoff`).
-- The notify FIFO's constant bits (sign-off rtl check, run L1), at the next synthesis.
-- The trimmed revision (the strip returned as an ECO) and the hand-off views of both revisions.
+- Setup of the engine's pass-word select (-11.1 ps, 8 endpoints) and the `clk` port-register spread and clock-pin slew, which come from the tree: the next pass runs the tree again on the frozen RTL (runs/S2_signoff.rst).
+- Four SRAMs lead their tiles by 27.6 to 37.8 ps instead of 50 ps (signoff/pending).
+- The queue's registered pick can let a new insert start with the queue over half full in one corner that no run reaches (runs/M1_mutant_survivors.rst); the bench has no test that reaches it.
+- The trimmed revision (the strip returned as an ECO) and its hand-off views.
 - IR drop with the chip's real supply points (sign-off feeds the grid over all its top straps).
