@@ -3,7 +3,9 @@ module fle_ntf_tx (
   input  logic        clk,
   input  logic        reset,
   input  logic        push,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] push_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  free_slots,
   output logic        ntf_valid,
   output logic [31:0] ntf_data,
@@ -12,8 +14,14 @@ module fle_ntf_tx (
 
   localparam int DEPTH = 8;
 
+  // STORED WORD
+  // The notify word carries the event in bits 25:24 and the flow ID in 19:0; the other bits are 0 by the
+  // format, so the FIFO and the port register keep only those 22 bits.
+  logic [21:0] push_word;
+  logic [21:0] send_word;
+
   logic        port_credit;
-  logic [31:0] entries [DEPTH];
+  logic [21:0] entries [DEPTH];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [3:0]  count;
@@ -30,12 +38,13 @@ module fle_ntf_tx (
   end
 
   // FIFO
+  assign push_word = {push_data[25:24], push_data[19:0]};
   assign free_slots = 4'(DEPTH) - count;
   assign send = count != 4'd0 && credits != 4'd0;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= push_data;
+      entries[write_pointer] <= push_word;
     end
   end
 
@@ -73,13 +82,15 @@ module fle_ntf_tx (
   always_ff @(posedge clk) begin
     if (reset) begin
       ntf_valid <= 1'b0;
-      ntf_data <= '0;
+      send_word <= '0;
     end else begin
       ntf_valid <= send;
       if (send) begin
-        ntf_data <= entries[read_pointer];
+        send_word <= entries[read_pointer];
       end
     end
   end
+
+  assign ntf_data = {6'd0, send_word[21:20], 4'd0, send_word[19:0]};
 
 endmodule
