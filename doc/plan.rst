@@ -27,20 +27,26 @@ are recorded in runs/ and in the README, not here.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit f5ed1f6, the last change to rtl/. The first full pass (tree C3 and global
-route R2; its detailed routes R3 and R4 did not finish) called for no RTL change: its worst paths at global route
-were a test-enable constraint, the clock tree's skew and wires, and cells that repair had not yet
-sized. Two logic paths stay closest to the period and are the candidates if sign-off shows them
-failing after the ECO stage: a statistics counter's 32-bit increment (-51.5 ps at R1 with 58 ps of
-adverse skew) and the engine's pass-word select from the queue's valid bits (-59.2 ps at R2 with
-52 ps of adverse skew). From here on an RTL change needs a reason from a report, a review finding
-or a failing test, and names it in its commit.
+The RTL is frozen at commit 39988d0. The first full pass of the base revision (tree C4, routes R5
+and R6, ECO E2 and the sign-off runs S1 to S3, all on the RTL of f5ed1f6) called for one change,
+which that commit makes. The sign-off rtl check found ``ntf_data[21:20]`` and the notify FIFO's
+bits [21:20] different from the RTL from unreached states, because the FIFO stored all 32 bits of
+a word, ten of which are 0 by the format, and synthesis tied those outputs low. The FIFO and the
+port register now keep the event and the flow ID (22 bits), and the zeros are put back at the
+port. The rtl check passes on the placed netlist of the change (run T1).
 
-One such change is due. The sign-off rtl check on the netlist after global route (run L1) finds
-``ntf_data[21:20]`` and the notify FIFO's bits [21:20] different from the RTL from unreached states:
-the FIFO stores all 32 bits of a word, ten of which are always 0, and synthesis tied those outputs
-low. The notify FIFO will store only the event and the flow ID (22 bits) and append the zeros at the
-port; this waits for the next synthesis, since it reruns every stage.
+The pass's other misses call for no RTL change:
+
+* The engine's pass-word select from the queue's valid bits misses setup by 11.1 ps at SS after
+  the ECO stage (run S2). It is the RTL candidate if the next tree and ECO stage do not close it.
+* The ``clk`` port-register spread, the clock-pin slew and the SRAM leads come from the tree.
+
+One departure from this specification is known and left as it is. The queue registers its pick,
+so in one corner a new insert can start with the queue over half full, where a move should start
+(run M1). No run reaches the corner and no test shows an effect.
+
+From here on an RTL change needs a reason from a report, a review finding or a failing test, and
+names it in its commit.
 
 Table and word
 --------------

@@ -23,3 +23,7 @@ E1,f5ed1f6,ECO,,,,,,7069.3,40576,48.1,flow b2d3a70: extraction in the repair ses
 E2,f5ed1f6,ECO,-11.1,-25.1,0.0,0,0,7069.3,40576,48.1,flow 0614f82: extraction in its own session; 507 nets rerouted clean in 51 min; stage's own extraction
 S2,f5ed1f6,sign-off,-11.1,-25.1,6.8,0,0,7069.3,40576,48.1,flow 0614f82: whole run FAIL; gatesim slack clocks fail; rtl open; electrical and hold met
 S3,f5ed1f6,sign-off,-11.1,-25.1,6.8,0,0,7069.3,40576,48.1,flow 0614f82 and bench de02e4e: whole run OPEN; 25 pass; slack clocks rtl open on their pending rows; gatesim 18 of 18
+P8,39988d0,placement,-1.5,-3.6,34.8,,,6447.4,37352,46.5,run T1: notify FIFO change; flow de90ff0
+C5,39988d0,clock tree,-34.9,-199.6,-4.3,,,6925.6,39911,47.7,run T1
+R7,39988d0,global route,-35.8,-452.3,-9.8,0,,6967.9,40318,47.9,run T1: clk port registers 26.0 ps from mean; detailed route stopped in its first pass
+L2,39988d0,logic checks,,,,,,,,,run T1: size equiv structure pass on P8's netlist; rtl fails only on the pending row it no longer needs

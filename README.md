@@ -25,9 +25,11 @@ The block is **not signed off**: the last whole run (S3) ends SIGNOFF OPEN, with
 and slack, clocks and rtl open on their rows of signoff/pending, each with its figure. The misses
 are also in the table below, and runs/S2_signoff.rst has both reports.
 
-The RTL is frozen (see doc/plan.rst, RTL freeze). The first full pass called for one RTL change,
-which lands after these runs: the notify FIFO keeps only the 22 bits of a notify word that carry
-information, so the sign-off rtl check passes (run T1 took it through global route).
+The RTL is frozen at commit 39988d0 (doc/plan.rst, RTL freeze). That commit is the one change that
+the first full pass called for, made after runs S1 to S3: the notify FIFO keeps only the 22 bits
+of a notify word that carry information, which the sign-off rtl check asked for. Run T1 took it
+through global route, and the rtl check passes on its netlist. Its own detailed route and whole
+sign-off run are the next pass.
 
 ## Targets and results
 
