@@ -77,6 +77,11 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and ImageMagick's `c
 | `make checks` | scan flush through every chain, four-state reset run, SLVT share, clock report |
 | `make doc/placement.png` | the placement picture |
 
+The own checks cover what `signoff` does not measure. The clock report gives skew and insertion
+delay per clock, the SRAM leads and the port registers at SS and FF; it checks no clock-pin slew,
+because the SDC sets no clock-path transition limit (sign-off's clocks check holds clock pins to
+60 ps at TT). The floorplan check gives the utilization of the L outline.
+
 `.ci/run` installs what it uses and runs `make test`. Each flow stage writes its database under
 build/ and is rebuilt only when the content of its inputs changes.
 
