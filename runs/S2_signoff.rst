@@ -4,7 +4,7 @@ Run S2: whole sign-off after the ECO stage
 ``make signoff SIGNOFF_FLAGS=--record`` ran again with the ECO stage in the chain (flow of commit
 0614f82, RTL f5ed1f6): ECO (run E2), fill, extraction, GDS, the hand-off views, the whole
 ``signoff run`` in both modes at SS, TT and FF, and the own checks on the final layout. It took
-15 minutes after the ECO stage. runs/signoff.csv holds its figures. The verdict::
+15 minutes after the ECO stage. The verdict::
 
     SIGNOFF FAIL fle (not signed off): 24 passed; failed: gatesim, slack, clocks; open: rtl;
     not applicable: frozen, antenna, rebuilt, levels, faults, record
