@@ -427,22 +427,23 @@ buffers and set the worst slack at global route (run R1).
 Floorplan
 ---------
 
-The outline is an L in a 262 x 198 um box whose north-east quarter is notched out. The box keeps
+The outline is an L in a 257 x 195 um box whose north-east quarter is notched out. The box keeps
 the first plan's shape (a notch of half the width and half the height, and an aspect of 1.32) and is
-sized from the measured cell area, as derived under Area and utilization.
+sized from the measured cell area, as derived under Area and utilization. The numbers live in one
+place in the flow (its outline settings), and the floorplan and its check derive the rest.
 
 =========================  ======================  ==============================================
 Region                     Box (um)                Contents
 =========================  ======================  ==============================================
-bounding box               0,0 to 262,198
-notch                      131,99 to 262,198       header delay buffer, no pins on its edges
-corner quarter             0,0 to 131,99           hash, lookup control, stash, queue, filter,
+bounding box               0,0 to 257,195
+notch                      128.5,97.5 to 257,195   header delay buffer, no pins on its edges
+corner quarter             0,0 to 128.5,97.5       hash, lookup control, stash, queue, filter,
                                                    insert engine, counters
-south leg, east arm        131,0 to 246.28,99      way tiles 0 (near) and 1 (far), link
+south leg, east arm        128.5,0 to 241.58,97.5  way tiles 0 (near) and 1 (far), link
                                                    interfaces in a column west of the strip
-strip                      246.28,0 to 262,99      no rows in the base revision, so no cell of any
+strip                      241.58,0 to 257,97.5    no rows in the base revision, so no cell of any
                                                    kind, only the east pins and their wires
-west leg, north arm        0,99 to 131,198         way tiles 2 and 3, AXI interface near the north
+west leg, north arm        0,97.5 to 128.5,195     way tiles 2 and 3, AXI interface near the north
                                                    edge and the notch side
 =========================  ======================  ==============================================
 
@@ -455,10 +456,10 @@ returns to the center on one 128-bit bus for each leg, merged at the tile nearer
 
 Pins are placed by side:
 
-* ``req_*`` and ``res_*`` (143 pins) on the corner quarter's south edge,
+* ``req_*`` and ``res_*`` (143 pins) on the corner quarter's south edge at x 2 to 126.5,
 * ``fid_*`` and ``ntf_*`` (68 pins) on the east edge at y 15 to 80,
 * ``s_axi_*`` (106 pins) on the north edge of the west leg at x 10 to 120,
-* clocks, resets and test ports (22 pins) on the west edge.
+* clocks, resets and test ports (22 pins) on the west edge at y 10 to 185.
 
 The notch edges carry no pins. Signals route on M1 to M7, and M8 and M9 carry only power.
 
@@ -607,37 +608,44 @@ edge).
 Derivation from the routed area
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run S2 measured the cells of the routed base revision after the tree, repair, routing and the ECO
-stage:
+The first full pass (run S2, RTL of f5ed1f6) measured 7,069 um2 of cells in the routed base
+revision, 7.5% above placement and not the 15% estimated, so the 262 x 198 box stood at 48.1%.
+The frozen RTL (39988d0) read 6,968 um2 at global route (run R7), and the ECO stage added 3.5 um2
+in the first pass (R5 to E2). We size the box from those figures:
 
 =====================================  =============
 Item                                   Area (um2)
 =====================================  =============
-standard cells, routed (S2)            7,069
-taps                                   175
+standard cells at global route (R7)    6,968
+ECO growth and leaf clock buffers      about 30
+taps                                   173
 SRAMs                                  11,236
-total                                  18,480
-core at 50%                            36,960
+total expected at sign-off             about 18,410
+core needed at 50%                     about 36,820
 =====================================  =============
 
-The cells grew 7.5% from placement (P7) to the routed block, not the 15% estimated. The L at 50%
-would then be a 257 x 195 um box (aspect 1.32, a quarter notched, core two rows in). We keep the
-262 x 198 box, 48.1% full in S2, because the trimmed revision needs the margin:
+Keeping the shape (aspect 1.32, a quarter notched, core two rows in from the die edge), a
+256 x 194 um box gives 36,763 um2 of core, just short of that. We take 257 x 195 um, which leaves
+about 0.4% for a tree and repair that differ from R7's:
 
 =====================================  ==============  ==============
-Figure                                 262 x 198 box   257 x 195 box
+Figure                                 257 x 195 box   262 x 198 box
 =====================================  ==============  ==============
-core of the base L (um2)               38,402          36,974
-utilization, base, routed (S2)         48.1%           50.0%
-strip (6% of the width x 99 um)        1,556           1,503
-core of the trimmed L (um2)            about 36,850    about 35,470
-utilization, trimmed, same cells       50.2%           52.1%
-ECO room to the trimmed 54% (um2)      about 1,400     about 670
+die bounding box (um2)                 50,115          51,876
+L of the die (um2)                     37,586          38,907
+core of the base L (um2)               37,118          38,402
+utilization, expected at sign-off      49.6%           47.9%
+strip (6% of the width x half height)  15.42 x 97.5    15.72 x 99
+core of the trimmed L (um2)            about 35,630    about 36,860
+utilization, trimmed, same cells       about 51.7%     about 49.9%
+ECO room to the trimmed 54% (um2)      about 830       about 1,500
 =====================================  ==============  ==============
 
-The strip takes 15.72 um of the south leg's east edge. The trimmed revision keeps the netlist, so
-its cells stand at about 50.2% of the smaller core, and ECO sizing and buffering after the trim may
-add about 1,400 um2 before it reaches 54%.
+The placed database at this outline reads 48.4% (6,544 um2 of cells, run P9). The measured
+sign-off figures of both revisions are in runs/ and the README. The trimmed revision keeps the
+netlist, so its cells stand near 52% of the smaller core, and the ECO after the trim may add
+about 830 um2 of sizing and buffers before it reaches 54%. We neither pad nor cut the design to
+move that figure.
 
 Learning rate
 -------------
@@ -665,13 +673,13 @@ Late change
 -----------
 
 The counter block widened its counters after our floorplan froze. After the base revision closes,
-the strip along the east edge of the south leg (246.28,0 to 262,99) goes to it.
+the strip along the east edge of the south leg (241.58,0 to 257,97.5) goes to it.
 
 * The netlist is frozen. The trimmed revision is an ECO script on the routed base database, which
   may resize cells and add buffers but changes no logic.
 * The south and north pins and every SRAM keep their places. The strip holds no SRAM and no logic
   cell in the base revision, so nothing inside it has to move.
-* The east pins keep their order and their y, and move 15.72 um west with the edge to x 246.28.
+* The east pins keep their order and their y, and move 15.42 um west with the edge to x 241.58.
 * The trimmed revision meets every target of the base, utilization at most 54% included, and has
   its own sign-off configuration with the same limits and a table of what is frozen.
 

@@ -18,18 +18,14 @@ proc um {value} {
 }
 
 # OUTLINE
-# The L and its strip, in um. The strip is cut away in the trimmed revision.
-set width 262.0
-set height 198.0
-set notch_x 131.0
-set notch_y 99.0
-set strip_x 246.28
+# The plan's L and its strip, in um. The strip is cut away in the trimmed revision.
+source flow/scripts/outline.tcl
 set utilization_limit [dict get {base 50.0 trim 54.0} $revision]
 if {$revision eq "trim"} {
   set width $strip_x
 }
 set die [$block getDieArea]
-result [expr {[um [$die xMax]] == $width && [um [$die yMax]] == $height}] \
+result [expr {abs([um [$die xMax]] - $width) < 0.001 && abs([um [$die yMax]] - $height) < 0.001}] \
   "die box is $width x $height um ([um [$die xMax]] x [um [$die yMax]])"
 
 # UTILIZATION
@@ -83,12 +79,12 @@ result [expr {[llength $in_strip] == 0}] "no logic cell or SRAM in the strip ([l
 
 # PIN SIDES
 # Each interface has its edge and its span along that edge. No pin stands on the notch's edges.
-set pin_rules {
-  {req_* res_*}                                          south 0.0 131.0
+set pin_rules [subst {
+  {req_* res_*}                                          south 0.0 $notch_x
   {fid_* ntf_*}                                          east  15.0 80.0
   {s_axi_*}                                              north 10.0 120.0
-  {clk axi_clk rst_n axi_rst_n test_mode scan_en scan_*} west  0.0 198.0
-}
+  {clk axi_clk rst_n axi_rst_n test_mode scan_en scan_*} west  0.0 $height
+}]
 proc pin_edge {box} {
   global width height
   set left [um [$box xMin]]
@@ -98,7 +94,7 @@ proc pin_edge {box} {
   if {$bottom == 0} { return [list south [expr {($left + $right) / 2}]] }
   if {$top == $height} { return [list north [expr {($left + $right) / 2}]] }
   if {$left == 0} { return [list west [expr {($bottom + $top) / 2}]] }
-  if {$right == $width} { return [list east [expr {($bottom + $top) / 2}]] }
+  if {abs($right - $width) < 0.001} { return [list east [expr {($bottom + $top) / 2}]] }
   if {$right == $::notch_x && $bottom >= $::notch_y} { return [list notch [expr {($bottom + $top) / 2}]] }
   if {$top == $::notch_y && $left >= $::notch_x} { return [list notch [expr {($left + $right) / 2}]] }
   return [list inside 0]

@@ -95,3 +95,8 @@ max = 2.0
 figure = "learn_interval_excess"   # 16 cycles a flow at depth 12, 24 at depth 8
 value = "bench_learn_interval - max(16, 16 + 2 * (12 - bench_recirc_depth))"
 max = 0.0
+
+[[goal]]
+figure = "die_area_um2"        # bounding box of the base L at 50% of its core: about 256 x 194 um
+min = 49300.0
+max = 50300.0

@@ -8,12 +8,7 @@ read_sdc constraints/fle_flow.sdc
 set block [ord::get_db_block]
 
 # OUTLINE
-# An L: the north-east quarter above y = 99 and east of x = 131 is the header delay buffer's notch. The outline
-# is the plan's shape sized from the measured cell area (the specification, Area and utilization).
-set width 262.0
-set height 198.0
-set notch_x 131.0
-set notch_y 99.0
+source flow/scripts/outline.tcl
 proc l_shape {margin} {
   set left $margin
   set bottom $margin
@@ -25,7 +20,7 @@ proc l_shape {margin} {
 }
 
 # The core stands two rows inside the die, so the outer rails and their vias stay whole.
-initialize_floorplan -site asap7sc7p5t -die_area [l_shape 0] -core_area [l_shape 0.54]
+initialize_floorplan -site asap7sc7p5t -die_area [l_shape 0] -core_area [l_shape $core_margin]
 source $platform_dir/openRoad/make_tracks.tcl
 apply_flow_settings
 
@@ -74,17 +69,16 @@ if {$placed_rams != 8} {
 
 # STRIP
 # The east strip of the south leg goes to the flow counter block in the trimmed revision, so no cell stands in it
-# here either. Its rows end at the strip's edge, which keeps out logic and taps alike and leaves only the east
-# pins and their wires.
-set strip_width 15.72
-set strip_x [ord::microns_to_dbu [expr {$width - $strip_width}]]
+# here either. Its rows end at the trimmed core's edge, which keeps out logic and taps alike and leaves only the
+# east pins and their wires, and the trim moves no cell.
+set row_end [ord::microns_to_dbu [expr {$strip_x - $core_margin}]]
 foreach row [$block getRows] {
-  if {[[$row getBBox] xMax] <= $strip_x} {
+  if {[[$row getBBox] xMax] <= $row_end} {
     continue
   }
   lassign [$row getOrigin] x y
   set site [$row getSite]
-  set sites [expr {($strip_x - $x) / [$site getWidth]}]
+  set sites [expr {($row_end - $x) / [$site getWidth]}]
   set name [$row getName]
   set orient [$row getOrient]
   set direction [$row getDirection]
@@ -130,7 +124,8 @@ proc ports_in_order {args} {
 }
 
 # Lookup request and result on the corner quarter's south edge
-place_pin_row [ports_in_order req_valid req_key* req_tag* res_valid res_hit res_flow_id* res_tag*] south 2.0 129.0
+place_pin_row [ports_in_order req_valid req_key* req_tag* res_valid res_hit res_flow_id* res_tag*] south 2.0 \
+  [expr {$notch_x - 2.0}]
 
 # Free-ID and notify on the east edge of the south leg
 place_pin_row [ports_in_order fid_valid fid_data* fid_credit ntf_valid ntf_data* ntf_credit] east 15.0 80.0
@@ -139,7 +134,8 @@ place_pin_row [ports_in_order fid_valid fid_data* fid_credit ntf_valid ntf_data*
 place_pin_row [ports_in_order s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*] north 10.0 120.0
 
 # Clocks, resets and test on the west edge, with both clocks together at mid-height
-place_pin_row [ports_in_order scan_in* test_mode scan_en rst_n clk axi_clk axi_rst_n scan_out*] west 10.0 188.0
+place_pin_row [ports_in_order scan_in* test_mode scan_en rst_n clk axi_clk axi_rst_n scan_out*] west 10.0 \
+  [expr {$height - 10.0}]
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, so each load gets its own before placement.

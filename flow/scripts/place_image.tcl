@@ -7,5 +7,6 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 
 # Instances smaller than a pixel are not drawn, so the image is taken at 0.1 um a pixel and scaled down.
-save_image -resolution 0.1 -area {0 0 262 198} $::env(FLE_IMAGE_PNG)
+source flow/scripts/outline.tcl
+save_image -resolution 0.1 -area [list 0 0 $width $height] $::env(FLE_IMAGE_PNG)
 exit

@@ -12,12 +12,13 @@ foreach inst [$block getInsts] {
 }
 
 # fid_valid moved onto the west edge of the notch
+source flow/scripts/outline.tcl
 set pin [lindex [[$block findBTerm fid_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer [ord::microns_to_dbu 130.8] [ord::microns_to_dbu 140.0] \
-  [ord::microns_to_dbu 131.0] [ord::microns_to_dbu 140.024]
+odb::dbBox_create $pin $layer [ord::microns_to_dbu [expr {$notch_x - 0.2}]] [ord::microns_to_dbu 140.0] \
+  [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu 140.024]
 
 file mkdir $build_dir/tests
 write_db $build_dir/tests/floorplan_rotated_sram.odb
