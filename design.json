@@ -65,7 +65,8 @@
       "+test=resets_alone +seed=6",
       "+test=resets_both +seed=7",
       "+test=races +seed=13",
-      "+test=collisions +seed=12"
+      "+test=collisions +seed=12",
+      "+test=queue_half_full +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -176,3 +176,29 @@ two more cases.
        counter block returns only its own IDs to the pool (integration notes).
      - none in the block; a chip-level rule
 
+
+After RTL freeze
+----------------
+
+Run Q1 drove at the ports a corner that run M1 had found in the frozen RTL. The RTL stays as it is,
+and the specification now states the order that it implements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The stash is full, the notify FIFO holds 8 words with no credit, and the queue holds 8 of 14
+       entries, each a move at count 8, with one more key in the filter. A single credit sends a
+       word in core cycle 4k+2. The queue's registered choice does not see the freed slot yet, so
+       the new insert takes it with the queue over half full, where the half-full rule put the move
+       first. Repeated, this fills the queue to 14 entries. Nothing is lost.
+     - minor
+     - None in the RTL, which is frozen. The specification states the registered choice of entry
+       (Priority of the maintenance slot) and derives queue room and the learning rate for it.
+     - ``+test=queue_half_full`` (run Q1)

@@ -9,8 +9,11 @@ entries into the recirculation queue when every candidate bucket is full. Softwa
 deletes and reads entries over AXI4-Lite.
 
 The block is hardened flat in ASAP7 at 1.2 GHz as level ``fle`` with top module ``fle_top``. We
-plan about 50,000 placed cells and eight ``fakeram_256x128`` SRAMs in an L-shaped outline whose
-north-east quarter is left to the pipeline's header delay buffer.
+plan about 38,000 placed cells at ``RECIRC_DEPTH`` 14, and about 40,600 once the clock tree, repair
+and routing are in. These are the measured counts (37,773 placed in run P7, 37,352 placed on the
+frozen RTL in run T1, 40,576 routed in run S2), and they replace the first estimate of about 50,000
+placed cells. The block has eight ``fakeram_256x128`` SRAMs in an L-shaped outline whose north-east
+quarter is left to the pipeline's header delay buffer.
 
 What is seen at the ports and registers, with every race between requests, is specified in
 "Zaragoza-FLE ports and registers". The credit links follow "Mise en oeuvre de techniques de demonstration
@@ -41,9 +44,12 @@ The pass's other misses call for no RTL change:
   the ECO stage (run S2). It is the RTL candidate if the next tree and ECO stage do not close it.
 * The ``clk`` port-register spread, the clock-pin slew and the SRAM leads come from the tree.
 
-One departure from this specification is known and left as it is. The queue registers its pick,
-so in one corner a new insert can start with the queue over half full, where a move should start
-(run M1). No run reaches the corner and no test shows an effect.
+The queue registers its choice of entry one edge before a pass starts, so in one corner a new
+insert starts with the queue over half full, ahead of a move at count 8 that the half-full rule
+first put ahead of it. Run M1 found the corner in the RTL and run Q1 drives it at the ports. The
+order loses nothing, so the RTL stays as it is and this specification states the order that it
+implements (Priority of the maintenance slot), with queue room and the learning rate derived again
+for it.
 
 From here on an RTL change needs a reason from a report, a review finding or a failing test, and
 names it in its commit.
@@ -226,7 +232,8 @@ notifies nothing and releases its reservations.
 Priority of the maintenance slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At each read slot the first eligible pass in this list starts:
+The pass that reads at read slot r is chosen at edge r-3. The first eligible pass in this list
+starts:
 
 #. the clear sweep
 #. a software delete or table read
@@ -236,8 +243,52 @@ At each read slot the first eligible pass in this list starts:
 #. a stash retry, taking the stash entries in turn, only into an empty bucket
 
 A software entry needs no free ID, so it starts ahead of older misses that wait for one. Without
-this a software insert could wait behind misses for an ID that only a delete would free. The
-half-full rule holds for every depth from 8 to 14. A slot with nothing eligible stays idle.
+this a software insert could wait behind misses for an ID that only a delete would free. A slot
+with nothing eligible stays idle.
+
+The filter and the queue register their choice of entry at edge r-4, the read slot before. A
+filter or queue entry is therefore eligible for read slot r only if it was eligible before edge
+r-4, while the queue count of rule 3 and the reservations of the starting pass are taken at edge
+r-3. Commits, which free entries and release reservations, fall on write slots, and passes start
+on edges r-3, so only these changes can fall on edge r-4:
+
+* A notify word leaves the notify FIFO. A move at count 8 that waits for that notify slot with
+  the stash full becomes eligible one slot late. If every unstarted queue entry is such a move, a
+  new insert whose reservations are met takes the slot, even with the queue over half full, and
+  the move waits for the next free notify slot. At the ports the word is on ``ntf_valid`` in core
+  cycle 4k+2.
+* A free ID enters the free-ID FIFO, or a software insert claims a filter entry. The new insert
+  that it allows starts one slot late, and a move or a stash retry may take that slot.
+
+Queue room
+~~~~~~~~~~
+
+A new insert is the only pass that adds a queue entry, for its victim. It starts only while the
+free entries outnumber those reserved by new inserts in flight, and it reserves one. A move at
+count 1 to 7 hands its own entry to its victim at its commit edge, and every other move frees its
+entry. Held and reserved entries together therefore never exceed ``RECIRC_DEPTH``, in any order of
+passes, so the queue cannot overflow and no victim is lost. At most two earlier passes are in
+flight when a pass starts, so at most two entries are reserved.
+
+Let H be ``RECIRC_DEPTH``/2 rounded down. In the order of the list a new insert starts with at
+most H entries held, which leaves at least 4 free against at most 2 reserved at every accepted
+depth, and the queue never holds more than H + 3. The late move at count 8 lets one more new
+insert start for each notify word that leaves at a read slot edge while every unstarted entry
+waits at count 8, until the queue is full. Queue room alone then holds new inserts back, and the
+queue drains as moves at count 8 get notify slots or stash entries.
+
+=====  ===========  ===========  ===========  ===========
+Depth  Moves first  Most held,   Most held,   Extra moves
+       from         list order   late move    at count 8
+=====  ===========  ===========  ===========  ===========
+8      5            7            8            1
+9      5            7            9            2
+10     6            8            10           2
+11     6            8            11           3
+12     7            9            12           3
+13     7            9            13           4
+14     8            10           14           4
+=====  ===========  ===========  ===========  ===========
 
 Pending-key filter
 ------------------
@@ -657,6 +708,16 @@ cycles at a depth of 12 and one per 24 at a depth of 8. For the accepted depths 
 
     16 + 2 x (12 - RECIRC_DEPTH) cycles a flow, and 16 cycles from a depth of 12 up.
 
+The registered choice of entry (Priority of the maintenance slot) leaves these figures as they
+are. Its late move at count 8 arises only while no notify slot is free. Every flow learned and
+every entry dropped takes one notify slot, so learning follows the notify credits in either
+order, and the late move only swaps a new insert with a move that has to run anyway. Once credits
+return, the extra moves at count 8 in the table under Queue room run ahead of later new inserts,
+one pass of 4 cycles each. Each of them stands for a new insert that went ahead of it, so a later
+flow waits at most 16 cycles more at a depth of 14 and 4 cycles more at a depth of 8, once after
+each stall, and the sustained interval does not change. A free ID that arrives at a read slot
+edge delays its new insert by one slot, 4 cycles.
+
 The slack is wide, and a deeper queue serves bursts. The workload run measures the interval and
 prints ``FIGURE learn_interval``, ``FIGURE recirc_depth``, ``FIGURE lookup_latency`` and
 ``FIGURE lookup_interval``. Its figures are recorded in runs/ and in the README.
@@ -666,8 +727,9 @@ Queue depth
 
 ``RECIRC_DEPTH`` is planned at 12 and accepted from 8 to 14. The first placed database at 12 had
 37,212 cells, well under the 50,000 of the estimate, so we took 14, the depth nearest that count
-(38,142 cells in run P3). The counts are recorded in runs/. The half-full rule, the reservations
-and the learning rate above hold for every depth in that range.
+(38,142 cells in run P3). The counts are recorded in runs/. The order of the maintenance slot,
+queue room, the reservations and the learning rate above are derived for every depth in that
+range.
 
 Late change
 -----------
@@ -713,6 +775,9 @@ Run                               Purpose
 ``+test=resets_alone``            each reset alone in mid-traffic, access right after release
 ``+test=resets_both``             both resets at the minimum length from random states and in
                                   each cycle of a transfer between the clocks
+``+test=queue_half_full``         single notify credits into a full notify FIFO with the stash
+                                  full and the queue over half full, in each cycle of the read
+                                  slot, until the queue is full
 ================================  ================================================================
 
 Two Murphi models check the protocol parts at the smallest size at which requests collide. The

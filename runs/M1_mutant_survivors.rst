@@ -21,8 +21,7 @@ Mutant      Register                  Change                                 Ver
 21          ``decide_software``       next value inverted                    equivalent, proved
 93          ``read_held``             no AXI reset                           equivalent for resets
                                                                              of 2 or more edges
-97          ``queue_reserved``        bit 1 of the increment inverted        equivalent under the
-                                                                             priority rule
+97          ``queue_reserved``        bit 1 of the increment inverted        caught later by run Q1
 100         ``commit_release_stash``  load enable inverted                   equivalent, proved
 ==========  ========================  =====================================  ======================
 
@@ -76,7 +75,7 @@ cycle old at the start. If every unstarted entry is a move at count 8 held back 
 FIFO and a full stash, and a notify credit frees a slot at the edge just before the read slot, a
 new insert starts with the queue over half full. The queue reaches 11 entries only after several
 such starts in a row, and there the design itself does not follow the specification's order, so
-no check derived from the specification can tell the two apart.
+no check derived from the specification as it then stood could tell the two apart.
 
 We measured the margin in a copy of the RTL with counters in the engine, over the nine bench
 runs:
@@ -90,7 +89,17 @@ credits             6                       9
 others              1 or fewer              14
 ==================  ======================  =============================================
 
-No run started a new insert with the queue over half full.
+None of these runs started a new insert with the queue over half full.
+
+Run Q1 settles this. Its bench run ``+test=queue_half_full`` drives the corner through the ports,
+and the specification now states the registered choice of entry in the order of the maintenance
+slot. Under that order the run fills the queue to 14 entries, and mutant 97 is no longer
+equivalent. With 12 entries held and none reserved, the design has 2 entries free and starts the
+new insert, while a mutant count of 2 leaves no room, so the move at count 8 starts instead. The
+mutants check with the new run catches it::
+
+    97,control,caught,"test=queue_half_full,seed=8","rtl/fle_engine.sv:382: bit 1 of ..."
+    BENCH FAIL queue_half_full cycle 5846: move at count 8 took the notify slot with the queue at 12 of 14, word in core cycle 5562
 
 Final check
 -----------
@@ -110,6 +119,6 @@ Not checked
 
 * The bench runs only the design's depth of 14, since it cannot override parameters. The
   argument for mutant 97 covers depths 8 to 14, but no run shows it below 14.
-* No run reaches the registered-pick corner above, and the bench does not compare the queue count
-  in STATUS with the half-full rule.
+* No run of this bench reaches the registered-pick corner above, and the bench does not compare
+  the queue count in STATUS with the half-full rule. Run Q1 later added a run that does both.
 * The shadow proofs and the counters were run on copies outside the project and are not kept.

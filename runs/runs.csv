@@ -27,3 +27,4 @@ P8,39988d0,placement,-1.5,-3.6,34.8,,,6447.4,37352,46.5,run T1: notify FIFO chan
 C5,39988d0,clock tree,-34.9,-199.6,-4.3,,,6925.6,39911,47.7,run T1
 R7,39988d0,global route,-35.8,-452.3,-9.8,0,,6967.9,40318,47.9,run T1: clk port registers 26.0 ps from mean; detailed route stopped in its first pass
 L2,39988d0,logic checks,,,,,,,,,run T1: size equiv structure pass on P8's netlist; rtl fails only on the pending row it no longer needs
+Q1,39988d0,bench,,,,,,,,,+test=queue_half_full: new insert ahead of a move at count 8 when the freed notify word leaves in core cycle 4k+2; queue fills to 14 with nothing lost; order now in the specification; mutant 97 caught

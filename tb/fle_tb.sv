@@ -358,6 +358,7 @@ module fle_tb;
 
   // LINK MONITORS
   int notifies_seen = 0;
+  longint notify_cycle = 0;
   int reset_credits = 0;
   longint previous_credit = 0;
   logic [31:0] last_notify = '0;
@@ -379,6 +380,7 @@ module fle_tb;
         $display("cycle %0d: notify %s %h", cycle, event_name(ntf_data[25:24]), ntf_data[19:0]);
       check(model.notify(ntf_data, cycle));
       notifies_seen++;
+      notify_cycle = cycle;
     end
 
     if (cb_fid_valid)
@@ -1756,6 +1758,229 @@ module fle_tb;
       check_credits();
     endtask
 
+    // QUEUE HALF FULL
+    // The queue's pick is registered, so a notify slot that frees at a read slot edge (its word on ntf_valid in
+    // core cycle 4k+2) reaches a waiting new insert one slot before the move at count 8.
+    function automatic bit insert_first(int queue, int pending, longint word_cycle);
+      if (pending == 0 || queue >= RECIRC_DEPTH)
+        return 0;
+      if (2 * queue <= RECIRC_DEPTH)
+        return 1;
+      return word_cycle % 4 == 2;
+    endfunction
+
+    // One notify credit into a full notify FIFO, with every unstarted queue entry a move at count 8 and the stash
+    // full. Phase is the core cycle, modulo 8, in which the freed word is aimed to leave.
+    task automatic single_credit(input int phase, ref int queue, ref int pending, ref logic [103:0] keys[$],
+                                 ref int next_key, ref int phases_over_half[4]);
+      status_t status;
+      int learned;
+      int failed;
+      int seen;
+      int waited;
+      longint word_cycle;
+      bit expected;
+      bit inserted;
+      string outcome;
+
+      read_status(status);
+      if (status.queue_count != queue || status.filter_count != pending || status.stash_count != STASH_DEPTH)
+        fail($sformatf("before the credit: queue %0d filter %0d stash %0d, expected %0d, %0d and %0d",
+                       status.queue_count, status.filter_count, status.stash_count, queue, pending, STASH_DEPTH));
+      read_counters();
+      learned = counters[CNT_LEARNED];
+      failed = counters[CNT_FAILED];
+
+      // The counter block grants at the next negedge, and the word leaves three cycles after the port samples it.
+      while ((cycle + 2 - core_rise) % 8 != phase)
+        step();
+      seen = notifies_seen;
+      #0.01;
+      notify_hold = 0;
+      step();
+      #0.01;
+      notify_hold = 1;
+      waited = 0;
+      while (notifies_seen == seen) begin
+        step();
+        waited++;
+        if (waited > 20)
+          fail("no notify word after a single credit");
+      end
+      word_cycle = notify_cycle - core_rise - 2;  // core cycle in which ntf_valid is sampled high
+      if (notifies_seen != seen + 1)
+        fail("a single credit sent more than one notify word");
+      expected = insert_first(queue, pending, word_cycle);
+
+      step(200);
+      read_counters();
+      if (counters[CNT_LEARNED] == learned + 1 && counters[CNT_FAILED] == failed)
+        inserted = 1;
+      else if (counters[CNT_LEARNED] == learned && counters[CNT_FAILED] == failed + 1)
+        inserted = 0;
+      else
+        fail($sformatf("one notify slot gave %0d LEARNED and %0d FAILED", counters[CNT_LEARNED] - learned,
+                       counters[CNT_FAILED] - failed));
+      if (2 * queue > RECIRC_DEPTH)
+        phases_over_half[word_cycle % 4]++;
+      outcome = inserted ? "new insert" : "move at count 8";
+      $display("%s cycle %0d: queue %0d, word in core cycle %0d (4k+%0d), %s", test_name, cycle, queue, word_cycle,
+               word_cycle % 4, outcome);
+      if (inserted != expected)
+        fail($sformatf("%s took the notify slot with the queue at %0d of %0d, word in core cycle %0d", outcome, queue,
+                       RECIRC_DEPTH, word_cycle));
+
+      // A new insert's victim moves on until it too waits at count 8.
+      if (inserted) begin
+        queue++;
+        pending--;
+      end else begin
+        queue--;
+      end
+      read_status(status);
+      if (status.queue_count != queue || status.filter_count != pending)
+        fail($sformatf("after the credit: queue %0d filter %0d, expected %0d and %0d", status.queue_count,
+                       status.filter_count, queue, pending));
+      if (pending == 0) begin
+        void'(send(keys[next_key]));
+        next_key++;
+        pending = 1;
+        drain_lookups();
+        step(20);
+      end
+    endtask
+
+    task automatic test_queue_half_full();
+      logic [103:0] keys[$];
+      logic [103:0] used[$];
+      logic [103:0] spare[$];
+      logic [127:0] word;
+      status_t status;
+      int spent;
+      int next_key;
+      int queue;
+      int pending;
+      int phases_over_half[4];
+      int live;
+
+      watchdog_limit = 60000;
+      notify_depth = 8;
+      power_on();
+      wait_sweep();
+      colliding_keys(48, keys);
+
+      // FOUR WAYS AND THE STASH
+      section("four ways and the stash");
+      for (int i = 0; i < WAYS + STASH_DEPTH; i++)
+        used.push_back(keys[i]);
+      learn_keys(used, 6000);
+      settle();
+      check_stash(STASH_DEPTH);
+      read_counters();
+      if (counters[CNT_FAILED] != 0)
+        fail($sformatf("FAILED %0d while the stash filled", counters[CNT_FAILED]));
+
+      // ENGINE CREDITS SPENT
+      // Flows outside the set use up the credits that the engine holds, so the notify FIFO alone limits learning.
+      section("engine credits spent");
+      notify_hold = 1;
+      step(notify_drain + 10);
+      spent = notify_depth - notify_held - notify_owed;
+      for (int i = 0; i < spent; i++)
+        spare.push_back(random_key());
+      learn_keys(spare, 3000);
+      step(notify_drain + 10);
+      if (notify_held + notify_owed != notify_depth)
+        fail($sformatf("engine still holds %0d notify credits", notify_depth - notify_held - notify_owed));
+
+      // QUEUE OVER HALF FULL
+      // Eight new inserts fill the notify FIFO, and their chains stop at count 8 with no notify slot or stash
+      // entry left. The ninth key waits in the filter.
+      section("queue over half full");
+      learn_bound = 0;
+      model.notify_bound = 1000000;
+      next_key = WAYS + STASH_DEPTH;
+      for (int i = 0; i <= NOTIFY_FIFO_DEPTH; i++) begin
+        void'(send(keys[next_key]));
+        next_key++;
+        step(2);
+      end
+      drain_lookups();
+      step(600);
+      queue = NOTIFY_FIFO_DEPTH;
+      pending = 1;
+      read_status(status);
+      if (status.queue_count != queue || status.filter_count != pending || status.stash_count != STASH_DEPTH)
+        fail($sformatf("stalled with queue %0d filter %0d stash %0d, expected %0d, 1 and %0d", status.queue_count,
+                       status.filter_count, status.stash_count, queue, STASH_DEPTH));
+      if (2 * queue <= RECIRC_DEPTH)
+        fail($sformatf("queue of %0d is not over half of %0d", queue, RECIRC_DEPTH));
+
+      // EVERY PHASE OF THE CREDIT
+      section("every phase of the credit");
+      for (int phase = 0; phase < 4; phase++) begin
+        while (2 * queue <= RECIRC_DEPTH)
+          single_credit(phase, queue, pending, keys, next_key, phases_over_half);
+        single_credit(phase, queue, pending, keys, next_key, phases_over_half);
+      end
+      foreach (phases_over_half[i])
+        if (phases_over_half[i] == 0)
+          fail($sformatf("no credit with its word in core cycle 4k+%0d while the queue was over half full", i));
+
+      // QUEUE FILLED
+      section("queue filled");
+      while (queue < RECIRC_DEPTH)
+        single_credit(2, queue, pending, keys, next_key, phases_over_half);
+      single_credit(6, queue, pending, keys, next_key, phases_over_half);
+      if (queue != RECIRC_DEPTH - 1)
+        fail($sformatf("full queue gave way to a new insert, queue now %0d", queue));
+
+      // NEAR FULL
+      // New inserts at two and one free entries, at both parities of the read slot
+      section("near full");
+      for (int round = 0; round < 4; round++) begin
+        single_credit(round % 2 == 0 ? 0 : 4, queue, pending, keys, next_key, phases_over_half);
+        single_credit(round % 2 == 0 ? 2 : 6, queue, pending, keys, next_key, phases_over_half);
+        single_credit(round % 2 == 0 ? 6 : 2, queue, pending, keys, next_key, phases_over_half);
+        single_credit(round % 2 == 0 ? 4 : 0, queue, pending, keys, next_key, phases_over_half);
+      end
+
+      // CREDITS RETURNED
+      // Every queue entry parks or drops once notifies flow, so each learned key of the set is in a bucket, in the
+      // stash or dropped.
+      section("credits returned");
+      notify_hold = 0;
+      settle();
+      for (int way = 0; way < WAYS; way++) begin
+        table_read(way, bucket_of(keys[0], way), word);
+        if (!word[127])
+          fail($sformatf("way %0d bucket of the set is empty", way));
+      end
+      check_stash(STASH_DEPTH);
+      read_counters();
+      live = counters[CNT_LEARNED] - spent - counters[CNT_FAILED];
+      if (live != WAYS + STASH_DEPTH)
+        fail($sformatf("LEARNED %0d less FAILED %0d and %0d flows outside the set leaves %0d keys, the set holds %0d",
+                       counters[CNT_LEARNED], counters[CNT_FAILED], spent, live, WAYS + STASH_DEPTH));
+
+      // Every flow ID learned belongs to a key that hits or was dropped.
+      used.delete();
+      for (int i = 0; i < next_key; i++)
+        used.push_back(keys[i]);
+      learn_bound = 1500;
+      model.notify_bound = 400;
+      learn_keys(used, 20000);
+      settle();
+      check_collision_set(used);
+      check_counters();
+      check_credits();
+      if (model.untied_ids() != 0)
+        fail($sformatf("%0d LEARNED flow IDs belong to no key that was looked up", model.untied_ids()));
+      read_counters();
+      $display("queue half full: moves %0d, stashed %0d, failed %0d, learned %0d", counters[CNT_MOVES],
+               counters[CNT_STASHED], counters[CNT_FAILED], counters[CNT_LEARNED]);
+    endtask
+
     // RACES
     // Lookup miss and software insert of one key, offset in cycles
     task automatic miss_and_insert(input logic [103:0] key, input logic [19:0] flow_id, input int offset, output int status);
@@ -2452,6 +2677,7 @@ module fle_tb;
       "collisions": tests.test_collisions();
       "software": tests.test_software();
       "credits": tests.test_credits();
+      "queue_half_full": tests.test_queue_half_full();
       "races": tests.test_races();
       "resets_alone": tests.test_resets_alone();
       "resets_both": tests.test_resets_both();

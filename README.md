@@ -47,7 +47,7 @@ sign-off run are the next pass.
 | Learning, depth 14 | 16 cycles a flow to 85% | 5.79 | bench, run S2 |
 | `RECIRC_DEPTH` | 8 to 14 | 14 | runs P1 to P3 |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | run S2, CI |
-| Placed cells | about 50,000 (estimate) | 40,576 after the ECO stage | run S2 |
+| Placed cells | about 38,000 placed and 40,600 routed at `RECIRC_DEPTH` 14 (first estimate about 50,000) | 37,773 placed, 40,576 after the ECO stage | runs P7, S2 |
 | SRAMs | eight 256 x 128 | eight fakeram_256x128, 11,236 um2 | run S2 |
 | SLVT share | at most 28% | 9.1% | run S2, `make checks` |
 | Utilization, base | 50% of the L's core | 48.1% | run S2, floorplan check |
