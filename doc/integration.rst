@@ -4,8 +4,65 @@ Integration notes
 Zaragoza-FLE (level ``fle``, module ``fle_top``) is the flow-table learning engine of one 400 Gb/s
 pipeline, hardened flat in ASAP7. It sits in the L around the pipeline's header delay buffer,
 takes lookups from the pipeline on its south edge, talks to the flow counter block on its east
-edge and to the AXI4-Lite interconnect on its north edge. These notes list what the chip has to
-provide and what it gets. Ports and registers are specified in "Zaragoza-FLE ports and registers".
+edge and to the AXI4-Lite interconnect on its north edge. Ports and registers are specified in
+"Zaragoza-FLE ports and registers".
+
+The block comes in two revisions. The base revision goes to top-level integration now. The
+trimmed revision gives the east strip of the south leg to the counter block, and replaces the base
+revision at the next floorplan drop.
+
+Measured figures below carry the run they come from. Figures marked S2 were measured on the
+262 x 198 um outline that preceded the present 257 x 195 um one, and will be replaced by those of
+the first sign-off run on the new outline.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of one revision. ``FLE_BUILD`` names the revision's build folder,
+and ``FLE_HANDOFF`` may name another output folder.
+
+==========  ============================================  ====================
+Revision    Command                                       Views in
+==========  ============================================  ====================
+base        ``make views``                                build/handoff/base
+trimmed     ``make views FLE_BUILD=build/fle/trim``       build/handoff/trim
+==========  ============================================  ====================
+
+==============  ===========================================  ==========================================
+View            Files                                        Written by
+==============  ===========================================  ==========================================
+GDS             ``fle_top.gds``                              a copy of the final stage's stream
+LEF abstract    ``fle_top.lef``                              the ``func`` session
+Liberty         ``fle_top_CORNER.lib`` for SS, TT and FF     one session for each corner
+netlist         ``fle_top.v``                                a copy of the final netlist, scan inserted
+SPEF            ``fle_top_CORNER.spef`` for SS, TT and FF    one session for each corner
+SDC             ``fle_top_func.sdc``, ``fle_top_shift.sdc``  one session for each mode
+==============  ===========================================  ==========================================
+
+The views are read from the revision's final database, stream and netlist as they stand, so the
+final stage must be built first (``make gds`` for the base revision, ``make trim`` for the trimmed
+one). They are written again whenever the content of those files, of the view scripts, of the two
+mode SDCs or of the kit's extraction rules changes. The five OpenROAD sessions run one after the
+other at 4 threads, and each leaves its log (``7_views_SS.log`` and so on) in the revision's build
+folder. On the final database of run S2 they took 4 minutes (run V1).
+
+* Each corner's session loads only that corner, extracts the routed wires, writes the SPEF and
+  reads it back, and then writes the Liberty view timed on exactly that SPEF. With SS and FF loaded
+  in one session, the fast view took the slow clock-to-output.
+* The Liberty views are timed from the ``func`` SDC without its ``set_driving_cell``, so the chip
+  counts its own clock driver once. Every arc includes the block's clock latency from the port.
+* The kit has one set of extraction rules, so the three SPEF files carry the same wires and the
+  corners differ in their cells only. Sign-off extracts with the same rules.
+* The SDC files are the ``func`` and ``shift`` constraints as read on the routed block at SS. Each
+  port budget counts from the register nearest its clock's mean arrival (``-reference_pin``). In
+  ``func`` that is the register that sign-off picks. In ``shift`` OpenSTA passes no clock through
+  the clock gates that ``scan_en`` holds open, so the ``clk`` budgets count from a register 13 ps
+  later than sign-off's (run V1), which the 2.0 ns shift budgets absorb.
+* The LEF obstructs every used layer, M1 to M9 included, over the L only, so the notch stays free on
+  every layer. Its ``SIZE`` is still the bounding box, and a placer that takes the box as the
+  block's footprint must be allowed to place the header delay buffer inside it.
+* The SRAMs have no layout in the kit. The GDS holds them as empty ``fakeram_256x128`` cells, and
+  the chip's stream must supply their layout.
 
 Clocks
 ------
@@ -13,14 +70,25 @@ Clocks
 * ``clk`` is the core clock at 1.2 GHz (833.3 ps).
 * ``axi_clk`` is ``clk`` divided by two at the chip (600 MHz), so every ``axi_clk`` rising edge is
   a ``clk`` rising edge.
-* Both are delivered to the west edge with matched arrivals. The skew between them at the block's
-  ports must stay within 15 ps. Our constraints already add these 15 ps to the uncertainty between
-  the two clocks, and no more can be absorbed.
+* Both enter on the west edge and must arrive at the block's ports within 15 ps of each other at
+  every corner. Our constraints add these 15 ps to the uncertainty between the two clocks (40 ps
+  for setup, 23 ps for hold), and no more can be absorbed.
 * In shift mode both ports carry the 100 MHz scan clock.
 
 The block's two trees are balanced to each other, and the port registers of each clock lie within
-30 ps of that clock's mean arrival. The Liberty views are written from an SDC without a driving
-cell on the clock ports, so the top counts its own driver once.
+30 ps of that clock's mean arrival. The chip balances its own tree against the latency that the
+Liberty views give.
+
+==============  ==========================  ==========================
+Clock           Mean latency at SS (ps)     Mean latency at FF (ps)
+==============  ==========================  ==========================
+``clk``         342                         205
+``axi_clk``     342                         204
+==============  ==========================  ==========================
+
+The latencies are from the port to the mean of the clock's registers (run S2). In S2 the ``clk``
+port registers still spread up to 51.3 ps from their mean at SS, which the next tree run must
+bring within the limit.
 
 Resets
 ------
@@ -78,56 +146,6 @@ Ports                           Clock         Outside delay
 scan ports, shift mode          scan clock    2.0 ns
 ==============================  ============  ==============
 
-Pins and revisions
-------------------
-
-==================================  ====================  ==========================================
-Pins                                Edge                  Place
-==================================  ====================  ==========================================
-``req_*``, ``res_*``                south                 corner quarter, x 0 to 131
-``fid_*``, ``ntf_*``                east of the south     y 15 to 80, x 262 (base), 246.28 (trim)
-                                    leg
-``s_axi_*``                         north of the west     x 10 to 120, y 198
-                                    leg
-clocks, resets, test ports          west                  x 0
-==================================  ====================  ==========================================
-
-The edges of the notch (131,99 to 262,198) carry no pins. Signals use M1 to M7, and M8 and M9
-carry the block's power grid.
-
-There are two revisions:
-
-* ``base``: the L in the box 0,0 to 262,198 with the notch cut out (38,907 um2). It goes to
-  top-level integration now.
-* ``trim``: the same L less the strip 246.28,0 to 262,99 (37,351 um2), which goes to the counter
-  block. It replaces the base revision at the next floorplan drop.
-
-The netlist is the same in both. The south and north pins are identical, and the east pins keep
-their order and their y and move 15.72 um west with the edge. In the base revision the strip has
-no rows, and holds only the east pins and their wires.
-
-Power
------
-
-The block's supply pins are its M9 straps, for VDD and VSS. The chip's grid connects to them
-from above. The block's static IR drop is at most 3% of the supply on each rail, measured from
-those pins with 6 mW for each SRAM. A drop in the chip's own grid up to our M9 straps adds on top,
-so the chip must budget it separately from our 3%.
-
-Hand-off views
---------------
-
-For each revision make writes, under build/handoff/base and build/handoff/trim:
-
-* GDS,
-* LEF abstract,
-* Liberty timing model, one view for each corner (SS and FF),
-* the scan-inserted netlist,
-* SPEF,
-* SDC for the ``func`` and ``shift`` modes.
-
-The figures that these views carry are recorded in runs/ and in the README for each revision.
-
 Scan
 ----
 
@@ -140,7 +158,99 @@ Port            Dir    Use
 ``scan_out``    out    8 chain outputs, bit i ends the chain that starts at ``scan_in[i]``
 ==============  =====  ======================================================================
 
-The eight chains are ordered by placement and balanced within 5%. Their lengths are recorded in
-runs/ after scan insertion. Chains built of SDFH flops are inverted, so a pattern may come out
-complemented. Lockup latches sit wherever a chain changes clock tree. The reset synchronizers and
-the SRAMs are not on the chains.
+The eight chains are ordered by placement and balanced within 5%. Lockup latches sit wherever a
+chain changes clock tree. The reset synchronizers and the SRAMs are not on the chains. Every SDFH
+flop passes its scan data on inverted and the lockup latches do not invert, so a chain with an odd
+number of flops returns its pattern complemented.
+
+==============================  ======================================
+Figure (run S2)                 Value
+==============================  ======================================
+scan flops                      9,287
+chain 0                         1,160 flops, pattern returned as is
+chains 1 to 7                   1,161 flops each, pattern complemented
+lockup latches                  245
+==============================  ======================================
+
+The chain lengths come from scan insertion after placement and are recorded in runs/. The scan
+flush of ``make checks`` shifts a pattern through every chain of the final netlist.
+
+Power
+-----
+
+The block's supply pins are its M9 straps for VDD and VSS. They run north to south over the whole
+L, 1.6 um wide, with 21.6 um between straps of one net and the VDD strap 3.6 um east of its VSS
+strap. The chip's grid connects to them from above and must reach every strap along its length.
+
+The block's static IR drop is at most 3% of the supply on each rail (21 mV at 0.7 V), with 6 mW
+for each SRAM and the logic's power from the workload. It is measured from the M9 straps with
+every strap fed over its whole length. A drop in the chip's grid up to those straps adds to ours,
+so the chip must budget it separately from our 3%. Fewer or point-like connections raise our own
+share, and that case has not been measured.
+
+==============================  ======================================
+Figure (run S2)                 Value
+==============================  ======================================
+power, workload at TT           98.6 mW, of which 75.0 mW in the SRAMs
+static IR drop                  0.96% on VDD, 0.93% on VSS
+==============================  ======================================
+
+Pins
+----
+
+Pins stand on the die edge, on M5 along the south and north edges and on M4 along the west and
+east edges. Each interface's pins are spread evenly over its span in the order given, with every
+bus from bit 0 up. The LEF holds the exact positions.
+
+=============================  =====  ==============  ==========================================
+Pins (count)                   Edge   Span (um)       Order
+=============================  =====  ==============  ==========================================
+``req_*``, ``res_*`` (143)     south  x 2 to 126.5    west to east: ``req_valid``, ``req_key``,
+                                                      ``req_tag``, ``res_valid``, ``res_hit``,
+                                                      ``res_flow_id``, ``res_tag``
+``fid_*``, ``ntf_*`` (68)      east   y 15 to 80      south to north: ``fid_valid``, ``fid_data``,
+                                                      ``fid_credit``, ``ntf_valid``, ``ntf_data``,
+                                                      ``ntf_credit``
+``s_axi_*`` (106)              north  x 10 to 120     west to east: the AW, W, B, AR and R
+                                                      channels, each in name order
+clocks, resets, test (22)      west   y 10 to 185     south to north: ``scan_in``, ``test_mode``,
+                                                      ``scan_en``, ``rst_n``, ``clk``,
+                                                      ``axi_clk``, ``axi_rst_n``, ``scan_out``
+=============================  =====  ==============  ==========================================
+
+``clk`` and ``axi_clk`` are neighbours near the middle of the west edge, about 8 um apart. The
+notch (128.5,97.5 to 257,195) carries no pins on its edges.
+
+=============================  ==========================  ==========================
+Figure                         Base                        Trimmed
+=============================  ==========================  ==========================
+bounding box (um)              257 x 195                   241.58 x 195
+area of the L (um2)            37,586                      36,083
+south pins                     y 0                         identical
+north pins                     y 195                       identical
+west pins                      x 0                         identical
+east pins                      x 257                       x 241.58, same y and order
+=============================  ==========================  ==========================
+
+In the base revision the strip (241.58,0 to 257,97.5) has no rows. It holds only the east pins,
+their wires and the supply straps.
+
+The drop to the trimmed revision
+--------------------------------
+
+The trimmed revision is an ECO on the routed base database, so the chip sees these changes and no
+others:
+
+* The east edge of the south leg moves 15.42 um west, from x 257 to x 241.58, and the strip goes
+  to the counter block.
+* The 68 east pins move west with the edge and keep their order, their y, their layer and their
+  shape. The south, north and west pins and the notch are identical.
+* The M9 supply straps inside the strip are removed, so the chip must drop its connections to
+  them.
+* The logic is the same. The ECO may resize cells and add buffers, so the netlist, SPEF and
+  Liberty are issued again, and the link ports' arcs change with the rerouted east nets.
+* The trimmed revision must meet every target of the base revision, with utilization at most 54%
+  in place of 50%.
+
+Both revisions keep the same clocks, resets, scan chains and port budgets. The views of the
+trimmed revision have not been written yet.

@@ -1,4 +1,4 @@
-FLE_HANDOFF := build/handoff/$(notdir $(FLE_BUILD))
+FLE_HANDOFF ?= build/handoff/$(notdir $(FLE_BUILD))
 FLE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLE_LEFS := $(FLE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(subst VT,,$(FLE_VT)),$(FLE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -13,7 +13,8 @@ FLE_ECO_INPUTS = $(FLE_BUILD)/5_route.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/r
 FLE_FINAL_INPUTS = $(FLE_BUILD)/5_2_eco.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/final.tcl
 FLE_GDS_INPUTS = $(FLE_BUILD)/final.def $(FLE_PLATFORM)/KLayout/asap7.lyt $(FLE_SCRIPTS)/layout_image.py
 FLE_VIEWS_INPUTS = $(FLE_BUILD)/final.odb $(FLE_BUILD)/final.gds $(FLE_BUILD)/final.v $(FLE_SCRIPTS)/load.tcl \
-	$(FLE_SCRIPTS)/corners.tcl $(FLE_SCRIPTS)/views.tcl constraints/fle_func.sdc constraints/fle_shift.sdc
+	$(FLE_SCRIPTS)/corners.tcl $(FLE_SCRIPTS)/views.tcl constraints/fle_func.sdc constraints/fle_shift.sdc \
+	$(FLE_PLATFORM)/rcx_patterns.rules
 
 $(FLE_BUILD)/cts.key: $(FLE_BUILD)/3_place.odb fle-force
 	$(call fle_key,$(FLE_CTS_INPUTS),)
@@ -33,8 +34,8 @@ $(FLE_BUILD)/final.key: $(FLE_BUILD)/5_2_eco.odb fle-force
 $(FLE_BUILD)/gds.key: $(FLE_BUILD)/final.def fle-force
 	$(call fle_key,$(FLE_GDS_INPUTS),$(FLE_VT))
 
-$(FLE_BUILD)/views.key: $(FLE_BUILD)/final.odb $(FLE_BUILD)/final.gds fle-force
-	$(call fle_key,$(FLE_VIEWS_INPUTS),)
+$(FLE_BUILD)/views.key: fle-force
+	$(call fle_key,$(FLE_VIEWS_INPUTS),$(FLE_VIEW_SESSIONS))
 
 # CLOCK TREE
 $(FLE_BUILD)/4_cts.odb: $(FLE_BUILD)/cts.key
@@ -77,15 +78,21 @@ $(FLE_BUILD)/final.gds: $(FLE_BUILD)/gds.key
 		-r $(FLE_SCRIPTS)/layout_image.py >> $(FLE_BUILD)/6_gds.log 2>&1 || { tail -n 30 $(FLE_BUILD)/6_gds.log; false; }
 
 # HAND-OFF VIEWS
-# One session for each Liberty corner and one for each mode's constraints.
+# One session for each corner writes its SPEF and Liberty, then one for each mode writes its SDC on the SS SPEF.
+# The func session comes last and writes the LEF, the target, which a failed session removes.
+# The views take the revision's final files as they stand and never start the stages above, because the trimmed
+# revision's final files come from its ECO. Run make gds first for the base revision.
+FLE_VIEW_SESSIONS := SS TT FF shift func
+
 $(FLE_HANDOFF)/fle_top.lef: $(FLE_BUILD)/views.key
+	rm -f $@
 	mkdir -p $(FLE_HANDOFF)
-	for view in SS FF func shift; do \
-		FLE_VIEW=$$view $(FLE_OPENROAD) $(FLE_SCRIPTS)/views.tcl > $(FLE_BUILD)/7_views_$$view.log 2>&1 \
-			|| { tail -n 30 $(FLE_BUILD)/7_views_$$view.log; exit 1; }; \
-	done
 	cp $(FLE_BUILD)/final.gds $(FLE_HANDOFF)/fle_top.gds
 	cp $(FLE_BUILD)/final.v $(FLE_HANDOFF)/fle_top.v
+	for view in $(FLE_VIEW_SESSIONS); do \
+		FLE_VIEW=$$view FLE_HANDOFF=$(FLE_HANDOFF) $(FLE_OPENROAD) $(FLE_SCRIPTS)/views.tcl \
+			> $(FLE_BUILD)/7_views_$$view.log 2>&1 || { tail -n 30 $(FLE_BUILD)/7_views_$$view.log; rm -f $@; exit 1; }; \
+	done
 
 .PHONY: cts grt route eco final gds views
 cts: $(FLE_BUILD)/4_cts.odb

@@ -36,15 +36,31 @@ Not done: detailed routing, fill, GDS, views and a whole sign-off run. The next 
 global-route paths (the worst endpoints were queue slot words and engine stash words) and repair
 on global-route parasitics before the tree is fixed.
 
-A second route of an earlier placement (38,142 cells, first outline) gave -41.9 ps at SS and -9.9 ps
-hold at FF after global-route repair, with no overflow. Its detailed route was stopped by the
-machine for lack of memory at 22.6 GB, 80% through the first pass (22,387 markers). The causes seen
-there also apply to R1:
+Two routes of P3's tree (run C1, tree trials) came before R1, on the first outline:
 
-* Level-4 clock buffer ``clkbuf_4_8__f_clk_regs`` was placed about 110 um from its eight leaves.
-  On global-route parasitics that stage costs 117 ps at 374 ps slew, and it pushes the port
-  registers to 51 ps from the mean. Changing the tree builder's buffer distance did not cure it. It
-  needs repeaters or the buffer moved to its loads after the tree.
+=====================================  ===================  ===================
+Figure                                 Registers in place   One register moved
+=====================================  ===================  ===================
+overflow, usage                        0, 24.1%             0, 24.0%
+setup WNS at SS before repair (ps)     -147.9               -94.9
+setup WNS, TNS after repair (ps)       -71.3, -1,830        -41.9, -2,198
+hold WNS at FF after repair (ps)       met                  -9.9
+clk port registers from mean, SS (ps)  138                  50.9
+cells, utilization                                          41,310, 52.6%
+=====================================  ===================  ===================
+
+The first had 608,455 um of wire (M3 34.6%, M6 25.9%, M7 3.3% used) and its repair took 17
+minutes. Setup lost 128 ps between placement estimates (-19.5 ps) and global-route parasitics.
+The second's detailed route was stopped by the machine for lack of memory at 22.6 GB, 80% through
+the first pass (22,387 markers), and it had started only because the gate compared seconds with
+picoseconds. The causes seen there also apply to R1:
+
+* Level-4 clock buffer ``clkbuf_4_8__f_clk_regs`` was placed at (84, 87) um, about 110 um from its
+  eight leaves at x 193 to 208. That stage costs 60 ps at 193 ps slew on placement estimates and
+  117 ps at 374 ps slew on global-route parasitics, and put the latest ``clk`` sink at 499 ps at
+  SS. The tree builder's buffer distance at 50 and 100 um left it at 498 and 436 ps (port
+  registers 129 and 73 ps from the mean). It needs repeaters or the buffer moved to its loads
+  after the tree.
 * Tile 3's SRAM clock pins sit at the far north end, and no tap of the tree within 90 um gives the
-  right arrival. Its lead is about 10 ps at SS.
+  right arrival. Its lead was 8 and 9 ps at SS against 37 to 54 ps for the other tiles.
 * ``u_ntf_tx.ntf_data[24]`` was placed at x 198 among tile 1, far from the east column.
