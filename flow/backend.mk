@@ -7,9 +7,10 @@ FLE_GDS_CELLS := $(foreach vt,$(subst VT,,$(FLE_VT)),$(FLE_PLATFORM)/gds/asap7sc
 FLE_BACKEND_COMMON = $(FLE_SCRIPTS)/load.tcl $(FLE_SCRIPTS)/corners.tcl constraints/fle_flow.sdc
 
 FLE_CTS_INPUTS = $(FLE_BUILD)/3_place.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/cts.tcl
-FLE_GRT_INPUTS = $(FLE_BUILD)/4_cts.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/grt.tcl
+FLE_GRT_INPUTS = $(FLE_BUILD)/4_cts.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/hold.tcl $(FLE_SCRIPTS)/grt.tcl
 FLE_ROUTE_INPUTS = $(FLE_BUILD)/5_1_grt.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/detail_route.tcl
-FLE_ECO_INPUTS = $(FLE_BUILD)/5_route.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/route_extract.tcl $(FLE_SCRIPTS)/route_eco.tcl
+FLE_ECO_INPUTS = $(FLE_BUILD)/5_route.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/hold.tcl $(FLE_SCRIPTS)/route_extract.tcl \
+	$(FLE_SCRIPTS)/route_eco.tcl
 FLE_FINAL_INPUTS = $(FLE_BUILD)/5_2_eco.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/final.tcl
 FLE_GDS_INPUTS = $(FLE_BUILD)/final.def $(FLE_PLATFORM)/KLayout/asap7.lyt $(FLE_SCRIPTS)/layout_image.py
 FLE_VIEWS_INPUTS = $(FLE_BUILD)/final.odb $(FLE_BUILD)/final.gds $(FLE_BUILD)/final.v $(FLE_SCRIPTS)/load.tcl \

@@ -244,10 +244,17 @@ proc segment_nets {iterm} {
   return $nets
 }
 
+# Nets of leaf buffers and SRAM clock buffers are never taps, so that no leaf hangs below another and no buffer
+# feeds itself.
 proc retap {iterm target} {
   lassign [$iterm getAvgXY] found x y
   set best {}
   foreach net [segment_nets $iterm] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match {*_leaf_*} [[$driver getInst] getName]]
+        || $driver ne "NULL" && [string match {*_clock} [[$driver getInst] getName]]} {
+      continue
+    }
     foreach sink [$net getITerms] {
       if {![$sink isInputSignal] || $sink eq $iterm} {
         continue
@@ -269,36 +276,131 @@ proc retap {iterm target} {
   }
 }
 
-# Sign-off holds each clock's port registers within 30 ps of its mean arrival at every corner. The register
-# farthest from the mean at SS, if over 20 ps, is moved toward it within its own tree segment, one at a time,
-# because several moved onto one net at once pushed that net late.
-# The parasitics argument is placement or global_routing, as estimate_parasitics takes it.
-proc balance_port_registers {parasitics} {
-  set port_pins [port_registers]
-  for {set round 0} {$round < 20} {incr round} {
-    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-    set worst {0.0}
-    foreach clock {clk axi_clk} {
-      set mean [mean_clock_arrival $clock SS]
-      foreach pin_name $port_pins {
-        set pin [sta::find_pin $pin_name]
-        if {[dict exists $latencies $clock $pin]} {
-          set offset [expr {[dict get $latencies $clock $pin SS] * 1e12 - $mean}]
-          if {abs($offset) > abs([lindex $worst 0])} {
-            set worst [list $offset $pin_name]
-          }
+# LEAF BUFFERS
+# A group of registers gets a clock buffer of its own, placed among them, and is balanced by moving only that
+# buffer's input. Run S2 balanced port registers by moving the registers themselves, which hung 30 of them on a
+# level-4 net (113 ps of clock-pin slew at TT against 60).
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc span {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc db_iterm {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+}
+
+proc add_leaf_buffer {name iterms} {
+  set block [ord::get_db_block]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [ord::microns_to_dbu [expr {$sum_x / [llength $iterms]}]]
+  set y [ord::microns_to_dbu [expr {$sum_y / [llength $iterms]}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  $buffer setLocation $x [expr {$y - $y % $row_height}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  return $buffer
+}
+
+# Port registers are grouped by tree segment (the same clock gate, or none) into groups of at most size
+# registers within radius um of the group's first, in order along the edges.
+proc add_port_leaf_buffers {radius size} {
+  set by_root [dict create]
+  foreach pin_name [port_registers] {
+    set iterm [db_iterm $pin_name]
+    dict lappend by_root [[lindex [segment_nets $iterm] 0] getName] [list {*}[pin_xy $iterm] $iterm]
+  }
+  set count 0
+  dict for {root entries} $by_root {
+    set left [lsort -real -index 0 [lsort -real -index 1 $entries]]
+    while {[llength $left]} {
+      set seed [lrange [lindex $left 0] 0 1]
+      set group {}
+      set rest {}
+      foreach entry $left {
+        if {[llength $group] < $size && [span $seed [lrange $entry 0 1]] <= $radius} {
+          lappend group [lindex $entry 2]
+        } else {
+          lappend rest $entry
         }
       }
+      set left $rest
+      add_leaf_buffer port_leaf_$count $group
+      incr count
     }
-    lassign $worst offset pin_name
-    if {abs($offset) <= 20.0} {
+  }
+  puts "$count port leaf buffers"
+}
+
+# Each clock's port registers must stand within 41.7 ps of its mean arrival at every corner (sign-off) and the
+# plan holds them to 30. The leaf buffer whose registers stand farthest from the mean at SS, if over limit ps,
+# has its input moved within its tree segment toward the mean, one buffer at a time, because several moved onto
+# one net at once push that net late. The parasitics argument is what estimate_parasitics takes, or none for
+# parasitics read from SPEF.
+proc port_leaf_offsets {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set offsets [dict create]
+  foreach clock {clk axi_clk} {
+    set mean [mean_clock_arrival $clock SS]
+    set by_buffer [dict create]
+    dict for {pin by_corner} [dict get $latencies $clock] {
+      set driver [[[db_iterm [get_full_name $pin]] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match port_leaf_* [[$driver getInst] getName]]} {
+        dict lappend by_buffer [[$driver getInst] getName] [expr {[dict get $by_corner SS] * 1e12 - $mean}]
+      }
+    }
+    dict for {buffer times} $by_buffer {
+      dict set offsets $buffer [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $offsets
+}
+
+proc balance_port_leaf_buffers {limit parasitics} {
+  set block [ord::get_db_block]
+  set settled {}
+  set moved {}
+  for {set round 0} {$round < 60} {incr round} {
+    set worst {0.0 {}}
+    dict for {buffer offset} [port_leaf_offsets] {
+      if {$buffer ni $settled && abs($offset) > abs([lindex $worst 0])} {
+        set worst [list $offset $buffer]
+      }
+    }
+    lassign $worst offset buffer
+    if {abs($offset) <= $limit} {
       break
     }
-    set pin [sta::find_pin $pin_name]
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
-    retap $iterm [expr {[late_arrival $pin_name] - $offset}]
-    estimate_parasitics -$parasitics
-    puts [format "%s was %.1f ps from its clock's mean, now clocked from %s" $pin_name $offset \
-      [[$iterm getNet] getName]]
+    set input [[$block findInst $buffer] findITerm A]
+    set was [$input getNet]
+    retap $input [expr {[late_arrival $buffer/A] - $offset}]
+    if {$parasitics ne "none"} {
+      estimate_parasitics -$parasitics
+    }
+    if {[$input getNet] eq $was} {
+      lappend settled $buffer
+      puts [format "%s stays %.1f ps from its clock's mean on %s" $buffer $offset [$was getName]]
+    } else {
+      lappend moved [$was getName] [[$input getNet] getName]
+      puts [format "%s was %.1f ps from its clock's mean, now fed from %s" $buffer $offset [[$input getNet] getName]]
+    }
   }
+  return [lsort -unique $moved]
 }

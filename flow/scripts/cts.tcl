@@ -34,13 +34,6 @@ report_clock_arrivals $corners
 # 60 um from its driver gets a buffer at its centre, and a stub still over 60 um gets repeaters along it.
 set repeater_master BUFx12f_ASAP7_75t_L
 set repeaters 0
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-proc span {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 proc add_repeater {loads location} {
   set pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $::repeater_master -load_pins $pins -location $location \
@@ -321,16 +314,26 @@ foreach entry $srams {
 # The slot counter in the insert engine decodes into the enables of the filter's key clock gates and into the
 # hash stage. A clock gate sees its clock some 130 ps before the registers behind it, so those enables missed
 # by up to 210 ps once the tree was built. The counter's two flops are clocked about 180 ps early, which paths
-# into the counter (230 ps of slack) can give.
+# into the counter (230 ps of slack) can give. They get a leaf buffer of their own whose input moves up the tree.
+set counter_pins {}
 foreach inst [$block getInsts] {
   if {[string match u_engine.slot_count* [$inst getName]]} {
-    retap [$inst findITerm CLK] [expr {[late_arrival [$inst getName]/CLK] - 180.0}]
+    lappend counter_pins [$inst findITerm CLK]
   }
 }
+set counter_name [[[lindex $counter_pins 0] getInst] getName]/CLK
+set counter_target [expr {[late_arrival $counter_name] - 180.0}]
+set counter_leaf [add_leaf_buffer skew_leaf_0 $counter_pins]
 estimate_parasitics -placement
+retap [$counter_leaf findITerm A] \
+  [expr {$counter_target - [late_arrival $counter_name] + [late_arrival skew_leaf_0/A]}]
+estimate_parasitics -placement
+puts [format "slot counter clocked %.1f ps from its target at SS" [expr {[late_arrival $counter_name] - $counter_target}]]
 
 # PORT REGISTERS
-balance_port_registers placement
+add_port_leaf_buffers 12.0 8
+estimate_parasitics -placement
+balance_port_leaf_buffers 10.0 placement
 report_clock_arrivals $corners
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -1,4 +1,5 @@
 source flow/scripts/corners.tcl
+source flow/scripts/hold.tcl
 set corners {SS FF}
 load_built_stage 4_cts $corners
 set_propagated_clock [all_clocks]
@@ -19,12 +20,14 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 estimate_parasitics -global_routing
 report_stage_summary 5_1_grt_before_repair $corners
 global_route -start_incremental
+remove_delays_on_setup_paths cts_hold_delay_*
+estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 500
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_iterations 300
-add_hold_delays FF grt placement
+add_hold_delays_off_setup FF grt global_routing
 set_dont_use [get_lib_cells */HB*xp67*]
 detailed_placement
 check_placement -verbose
@@ -35,6 +38,15 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
   write_db $build_dir/5_1_grt_failed.odb
   error "global route after repair left overflow, see $congestion_report: $message"
 }
+
+# PORT REGISTERS ON ROUTED WIRES
+# The leaf buffers of the port registers are balanced again on global-route parasitics where they stand beyond
+# the plan's 30 ps, and only the nets whose sinks changed are routed again. A tighter limit made one buffer swing
+# between two nets 25 and 28 ps off for the rest of the rounds at the tree stage.
+estimate_parasitics -global_routing
+global_route -start_incremental
+balance_port_leaf_buffers 30.0 global_routing
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules and the library has no diode, so this repairs nothing

@@ -1,4 +1,5 @@
 source flow/scripts/corners.tcl
+source flow/scripts/hold.tcl
 set corners {SS FF}
 load_built_stage 5_route $corners
 set_propagated_clock [all_clocks]
@@ -36,7 +37,7 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 5 -max_iterations 200 -verbose
-add_hold_delays FF eco placement
+add_hold_delays_off_setup FF eco none
 set_dont_use [get_lib_cells */HB*xp67*]
 
 # LEGALIZATION
