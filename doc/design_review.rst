@@ -180,8 +180,9 @@ two more cases.
 After RTL freeze
 ----------------
 
-Run Q1 drove at the ports a corner that run M1 had found in the frozen RTL. The RTL stays as it is,
-and the specification now states the order that it implements.
+Two findings came after the RTL freeze. Run Q1 drove at the ports a corner that run M1 had found in
+the frozen RTL; the RTL stays as it is, and the specification now states the order that it
+implements. The outline was sized again from the frozen RTL's routed area.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,11 @@ and the specification now states the order that it implements.
      - None in the RTL, which is frozen. The specification states the registered choice of entry
        (Priority of the maintenance slot) and derives queue room and the learning rate for it.
      - ``+test=queue_half_full`` (run Q1)
+   * - F2
+     - The first full pass kept a 262 x 198 um box for ECO room and stood at 48.1% of the base
+       L's core (run S2), under the specification's 50%. At a box sized to 50% the frozen netlist
+       still stands near 52% of the trimmed core, so the ECO room was not needed.
+     - minor
+     - The box is 257 x 195 um, sized from run R7's routed area (specification, Area and
+       utilization), with the outline's numbers in one file of the flow.
+     - floorplan check (utilization of the L) and the sign-off goal on ``die_area_um2``

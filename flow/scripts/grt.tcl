@@ -6,6 +6,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set period 833.3
 
+# TREE STAGE HOLD CELLS
+# The tree stage's last hold cells stand at endpoints, 33 of 36 on the pass word where the queue's select path
+# ends too (run C6). They come out before routing, and the hold repair below puts cells back off the setup
+# paths. Taken out after a parasitics estimate, they left the estimator inconsistent (EST-0104).
+remove_delay_cells cts_hold_delay_*
+
 # GLOBAL ROUTE
 # Signals take M2 to M7 and clocks M4 to M7, as set with the flow's settings. M8 and M9 carry only power.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -20,14 +26,11 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 estimate_parasitics -global_routing
 report_stage_summary 5_1_grt_before_repair $corners
 global_route -start_incremental
-remove_delays_on_setup_paths cts_hold_delay_*
-estimate_parasitics -global_routing
-
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 500
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 10 -max_iterations 300
-add_hold_delays_off_setup FF grt global_routing
+add_hold_delays_off_setup FF grt placement
 set_dont_use [get_lib_cells */HB*xp67*]
 detailed_placement
 check_placement -verbose

@@ -17,12 +17,12 @@ proc delay_cell {name master pin} {
   $iterm connect $delayed
 }
 
-# Endpoint cells whose output pin misses setup are taken out again, their loads back on the input net.
-proc remove_delays_on_setup_paths {pattern} {
+# Delay cells are taken out again, their loads back on the input net.
+proc remove_delay_cells {pattern} {
   set block [ord::get_db_block]
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] || [get_property [get_pins [$inst getName]/Y] slack_max] >= 0} {
+    if {![string match $pattern [$inst getName]]} {
       continue
     }
     set source [[$inst findITerm A] getNet]
@@ -36,7 +36,7 @@ proc remove_delays_on_setup_paths {pattern} {
     odb::dbNet_destroy $delayed
     incr removed
   }
-  puts "$removed delay cells taken off setup paths"
+  puts "$removed delay cells removed"
 }
 
 proc add_hold_delays_off_setup {corner stage parasitics {room 120.0}} {
