@@ -30,15 +30,30 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
 report_checks -path_delay min -from $reset_ports -group_path_count 2 -format end
 
+# HOLD CELLS ON SETUP PATHS
+# Run R8's worst setup path ended in a 92 ps HB4 cell that hold repair had put at its endpoint. Each hold cell
+# whose output misses setup at SS becomes a plain buffer, and the hold repair below mends what that leaves with
+# buffers, then with delay cells off the setup paths.
+global_route -start_incremental
+set slow_holds {}
+foreach inst [$block getInsts] {
+  if {[string match HB*xp67* [[$inst getMaster] getName]]
+      && [get_property [get_pins [$inst getName]/Y] slack_max] < 0} {
+    lappend slow_holds $inst
+  }
+}
+set plain_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach inst $slow_holds {
+  $inst swapMaster $plain_buffer
+}
+puts "[llength $slow_holds] hold cells on setup paths made buffers"
+
 # REPAIR
 # Slew first: run S1 found 52 pins over the SDC's 320 ps at SS.
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
-unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin 5 -max_iterations 200 -verbose
 add_hold_delays_off_setup FF eco none
-set_dont_use [get_lib_cells */HB*xp67*]
 
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move.
