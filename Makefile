@@ -6,7 +6,7 @@ BENCH := $(shell python3 scripts/design_files.py bench)
 SIM_MODELS := sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_R.v
 SIGNOFF_CONFIG := signoff/fle.toml
 
-.PHONY: all rtl-gen lint bench model ci test check early signoff clean
+.PHONY: all rtl-gen lint bench model ci test check early signoff release clean
 
 all: place
 
@@ -44,6 +44,7 @@ model:
 # FLOW
 include flow/flow.mk
 include flow/backend.mk
+include eco/trim.mk
 
 # PROJECT CHECKS
 include scripts/checks.mk
@@ -58,15 +59,19 @@ early: build/fle/base/3_place.odb
 ci:
 	.ci/run
 
-# The whole sign-off of the base revision from a clean checkout: the flow to GDS, the sign-off command and the
-# project's own checks on the final layout.
+# The whole sign-off of both revisions from a clean checkout: the base flow to GDS, the trimmed revision by ECO
+# on the base's final database, the hand-off views of both, the sign-off command on both, the project's own
+# checks on both final layouts and the kept-edge comparison.
 FINAL_DB := build/fle/base/final.odb
+TRIM_DB := build/fle/trim/final.odb
+SIGNOFF_TRIM_CONFIG := signoff/fle_trim.toml
 
-# Every part runs even when an earlier one fails, and the target fails if any did. The hand-off views and the
+# Every part runs even when an earlier one fails, and the target fails if any did. The views, the trim and the
 # own checks run beside the sign-off command, which reads none of their output. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 signoff: build/fle/base/final.gds
-	@mkdir -p build/checks; status=0; \
+	@mkdir -p build/checks/trim; status=0; \
+	$(MAKE) trim > build/checks/trim.log 2>&1 & trim=$$!; \
 	$(MAKE) views > build/checks/views.log 2>&1 & views=$$!; \
 	$(MAKE) checks SCAN_DB=$(FINAL_DB) SLVT_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) > build/checks/checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/fle || status=1; \
@@ -74,6 +79,21 @@ signoff: build/fle/base/final.gds
 	$(MAKE) check-clock-report-case CLOCK_DB=$(FINAL_DB) || status=1; \
 	FLE_CHECK_DB=$(FINAL_DB) openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl || status=1; \
 	wait $$views || status=1; tail -n 5 build/checks/views.log; \
+	wait $$trim || { status=1; tail -n 30 build/checks/trim.log; }; \
+	$(MAKE) views FLE_BUILD=build/fle/trim > build/checks/views_trim.log 2>&1 & trim_views=$$!; \
+	$(MAKE) checks CHECKS_DIR=build/checks/trim SCAN_DB=$(TRIM_DB) SLVT_DB=$(TRIM_DB) CLOCK_DB=$(TRIM_DB) \
+		> build/checks/trim/checks.log 2>&1 & trim_checks=$$!; \
+	signoff run $(SIGNOFF_TRIM_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/fle_trim || status=1; \
+	wait $$trim_checks || status=1; cat build/checks/trim/checks.log; \
+	FLE_REVISION=trim FLE_CHECK_DB=$(TRIM_DB) openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) check-kept-edges || status=1; \
+	wait $$trim_views || status=1; tail -n 5 build/checks/views_trim.log; \
+	exit $$status
+
+# The release runs of the sign-off command on both revisions, after make signoff.
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/fle-release; \
+	status=$$?; signoff run $(SIGNOFF_TRIM_CONFIG) --release --out build/signoff/fle_trim-release || status=1; \
 	exit $$status
 
 # The test command of every landing: bench and mutants, the flow through placement, the early sign-off of the
@@ -83,7 +103,8 @@ test:
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early build/fle/base/3_place.odb
 	$(MAKE) check-floorplan check-floorplan-case
-	$(MAKE) check-scan-flush check-scan-flush-case check-reset-xcheck-case check-slvt-share-case
+	$(MAKE) check-scan-flush check-scan-flush-case check-reset-xcheck-case check-slvt-share-case \
+		check-kept-edges-case
 
 clean:
 	rm -rf build/bench build/fle

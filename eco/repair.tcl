@@ -1,0 +1,109 @@
+source flow/scripts/corners.tcl
+source flow/scripts/hold.tcl
+source eco/reroute.tcl
+set corners {SS FF}
+load_built_stage 5_route $corners
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted in a session of its own from the trimmed and rerouted database, and read for each corner.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+report_stage_summary 5_2_eco_before $corners
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# RESET PORTS IN SHIFT MODE
+# Hold from the reset ports is timed as the shift SDC times it, as in the base revision's ECO stage.
+set reset_ports [get_ports {rst_n axi_rst_n}]
+sta::reset_path_cmd [sta::make_exception_from [sta::get_port_pins_error from $reset_ports] {} {} rise_fall] {} \
+  NULL min
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
+
+# MISSES OF THE TRIM
+# Only the east pins' nets were routed again. The repair runs only if a path through them misses setup at SS or
+# hold at SS or FF, because the resizer's incremental global route stopped with RSZ-0074 on a net far from the
+# strip when it repaired a database that had been through an ECO already.
+set east_nets [get_nets -of_objects [get_ports {fid_* ntf_*}]]
+set trim_misses 0
+foreach {kind scenes} {max SS min SS min FF} {
+  foreach path_end [find_timing_paths -path_delay $kind -through $east_nets -scenes $scenes -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    puts [format "worst %s slack through the east pins' nets at %s: %.1f ps" $kind $scenes [expr {$slack * 1e12}]]
+    if {$slack < 0} {
+      incr trim_misses
+    }
+  }
+}
+
+# REPAIR
+# Sizing and buffering only, as the ECO stage of the base revision does it.
+if {$trim_misses} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_iterations 200 -verbose
+  repair_timing -hold -hold_margin 5 -max_iterations 200 -verbose
+  add_hold_delays_off_setup FF trim none
+} else {
+  puts "no path through the east pins' nets misses: no repair"
+}
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$trim_misses} {
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING
+# Only nets on new, resized or moved cells are routed again. Without any, the routed database stands as it is.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets $net 1
+    }
+  }
+}
+puts "repair changed [dict size $changed_nets] nets"
+if {[dict size $changed_nets]} {
+  reroute_nets [dict keys $changed_nets] $build_dir/reports/5_2_eco_drc.rpt
+}
+
+# The database is written before the extraction below, which would drop the router's patches.
+write_db $build_dir/5_2_eco.odb
+
+# REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
+report_stage_summary 5_2_eco $corners
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $build_dir/reports/5_2_eco_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build_dir/reports/5_2_eco_hold.rpt
