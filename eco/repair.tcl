@@ -30,12 +30,17 @@ set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
 # Only the east pins' nets were routed again. The repair runs only if a path through them misses setup at SS or
 # hold at SS or FF, because the resizer's incremental global route stopped with RSZ-0074 on a net far from the
 # strip when it repaired a database that had been through an ECO already.
-set east_nets [get_nets -of_objects [get_ports {fid_* ntf_*}]]
+set east_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match fid_* [$bterm getName]] || [string match ntf_* [$bterm getName]]} {
+    lappend east_nets [get_nets [[$bterm getNet] getName]]
+  }
+}
 set trim_misses 0
 foreach {kind scenes} {max SS min SS min FF} {
   foreach path_end [find_timing_paths -path_delay $kind -through $east_nets -scenes $scenes -group_path_count 1] {
     set slack [get_property $path_end slack]
-    puts [format "worst %s slack through the east pins' nets at %s: %.1f ps" $kind $scenes [expr {$slack * 1e12}]]
+    puts [format "worst %s slack through the east pins' nets at %s: %.1f ps" $kind $scenes $slack]
     if {$slack < 0} {
       incr trim_misses
     }
