@@ -97,8 +97,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_eco
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. The
-# nets that its message names lose their wires too, and the route runs again, three times at most.
+# error that reaches Tcl holds only its code, so the pins are read from the stage's log, where the router names
+# them. Their nets lose their wires too, and the route runs again, three times at most.
 set_thread_count 12
+set stage_log $build_dir/5_2_eco.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt -verbose 1} message]} {
     break
@@ -106,18 +108,32 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
+  flush stdout
+  set channel [open $stage_log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  # Every net on a cell within 1 um of such a pin loses its wires, since the pin's own net may have none left.
   set stuck {}
-  foreach word [regexp -all -inline {[^\s,;:()']+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
+  foreach {line pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      continue
     }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend stuck [$net getName]
+    lassign [$iterm getAvgXY] found x y
+    set reach [ord::microns_to_dbu 1.0]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMax] < $y - $reach
+          || [$box yMin] > $y + $reach} {
+        continue
+      }
+      foreach near [$inst getITerms] {
+        set net [$near getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend stuck [$net getName]
+        }
+      }
     }
   }
   if {$stuck eq {}} {
