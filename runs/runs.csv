@@ -28,3 +28,7 @@ C5,39988d0,clock tree,-34.9,-199.6,-4.3,,,6925.6,39911,47.7,run T1
 R7,39988d0,global route,-35.8,-452.3,-9.8,0,,6967.9,40318,47.9,run T1: clk port registers 26.0 ps from mean; detailed route stopped in its first pass
 L2,39988d0,logic checks,,,,,,,,,run T1: size equiv structure pass on P8's netlist; rtl fails only on the pending row it no longer needs
 Q1,39988d0,bench,,,,,,,,,+test=queue_half_full: new insert ahead of a move at count 8 when the freed notify word leaves in core cycle 4k+2; queue fills to 14 with nothing lost; order now in the specification; mutant 97 caught
+P9,39988d0,placement,-0.3,-0.3,34.0,,,6543.7,37514,48.4,flow 0aa3f9b: outline 257 x 195 um from R7's routed area
+C6,39988d0,clock tree,-63.4,-1693.7,0.0,,,7133.8,41189,50.0,flow 4592a6c: 48 port leaf buffers; clk port registers 25.7 ps from mean at SS; HB4 hold cells at 33 pass-word endpoints cost the queue select its setup
+R8,39988d0,global route,-29.7,-1369.5,-13.2,0,,7211.0,41949,50.2,flow 9893f2e: 36 tree-stage hold cells taken out; 56 hold cells off setup paths; clk port registers 26.6 ps from mean at SS; worst a resizer hold cell on the engine's allocation word
+R9,39988d0,detailed route,-69.2,-2427.4,-5.0,0,1,7211.0,41949,50.2,flow 9893f2e: 87 min at 12 threads; markers 26635 > 7076 > 6313 > 511 > 78 > 43 > 13 > 1; one M3 spacing marker to the notch obstruction at (135.15 97.49) left after 30 passes; timing on its own extraction
