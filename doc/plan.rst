@@ -548,13 +548,31 @@ Clock trees
 The ``clk`` and ``axi_clk`` trees are built and then balanced to each other, so that crossings see
 only the chip's 15 ps and what is left of the trees' difference, which timing reports with
 propagated clocks. The port registers of each clock stay within 30 ps of their clock's mean
-arrival.
+arrival. They are balanced on leaf buffers of their own: each group of up to 8 port registers
+within 12 um hangs on a BUFx4f placed among them, and only that buffer's input moves up or down the
+tree, so no register is clocked from an upper-level net. The slot counter's 180 ps of useful skew
+comes from a leaf buffer in the same way.
 
 The SRAM clock pins are kept off the tool's macro tree and taken off their tile's register tree, so
-that they arrive about 50 ps ahead of the tile's flops at SS. This advance gives the read path that
-time and pays most of the SRAM's 50 ps input hold. It is made of buffers and halves at FF
-(BUFx4 is 49.8 ps at SS and 25.1 ps at FF), so we budget one or two HB1xp67 delay cells on each of
-the 1,104 SRAM inputs (eight macros of 128 data, 8 address, ``we`` and ``ce`` pins).
+that they arrive ahead of the tile's flops at SS. This advance gives the read path that time and
+pays most of the SRAM's 50 ps input hold. It is made of buffers and halves at FF (BUFx4 is 49.8 ps
+at SS and 25.1 ps at FF), so we budgeted one or two HB1xp67 delay cells on each of the 1,104 SRAM
+inputs (eight macros of 128 data, 8 address, ``we`` and ``ce`` pins).
+
+The first plan asked for 50 ps. The advance is set by the net of the tile's tree that feeds each
+SRAM's own clock buffer, and the candidate nets lie 15 to 30 ps apart, so 50 ps is reached only
+within that step. On the routed layout of the frozen RTL the leads are 33.8 to 68.9 ps at SS and
+11.5 to 44.2 ps at FF (run S4, own clock report). We change the plan's figure to a band of 30 to
+70 ps at SS, for these reasons:
+
+* A lead under 30 ps would leave the read path short, since the 240 ps clock to output of the
+  SRAM's typical view is an estimate (Timing budgets). No run put an SRAM read path among the
+  worst paths at 33.8 ps.
+* A longer lead costs input hold. In run S4 no hold miss was at an SRAM input, with five delay
+  cells driving SRAM pins directly (all on tile 1 bank 0, at 64.1 ps), out of 2,318 in the block.
+  Delay cells further up the input paths were not attributed to the SRAMs, so the full hold cost
+  of the lead is not counted.
+* The tool's own tree, which gives no lead, clocked the SRAMs over 100 ps away from their tiles.
 
 Timing budgets
 --------------

@@ -32,3 +32,6 @@ P9,39988d0,placement,-0.3,-0.3,34.0,,,6543.7,37514,48.4,flow 0aa3f9b: outline 25
 C6,39988d0,clock tree,-63.4,-1693.7,0.0,,,7133.8,41189,50.0,flow 4592a6c: 48 port leaf buffers; clk port registers 25.7 ps from mean at SS; HB4 hold cells at 33 pass-word endpoints cost the queue select its setup
 R8,39988d0,global route,-29.7,-1369.5,-13.2,0,,7211.0,41949,50.2,flow 9893f2e: 36 tree-stage hold cells taken out; 56 hold cells off setup paths; clk port registers 26.6 ps from mean at SS; worst a resizer hold cell on the engine's allocation word
 R9,39988d0,detailed route,-69.2,-2427.4,-5.0,0,1,7211.0,41949,50.2,flow 9893f2e: 87 min at 12 threads; markers 26635 > 7076 > 6313 > 511 > 78 > 43 > 13 > 1; one M3 spacing marker to the notch obstruction at (135.15 97.49) left after 30 passes; timing on its own extraction
+E3,39988d0,ECO,0.0,0.0,5.1,,,,,,flow 3281458 then 5d6426a: repair to +0.03 ps setup and +5.1 ps hold on its own extraction; detailed route stopped with DRT-1231 on u_filter.g_key[4].stored_key[37]/D; rerun in the same session did not converge (2667 markers); stopped; no database
+S4,39988d0,sign-off,-69.2,-2427.4,-5.0,0,1,7211.0,41949,50.2,R9's routed database with fill outside the flow; not make signoff; slack clocks electrical routing fail or open; ir 2.92% VDD; own clock report clk port registers 16.8 ps
+X1,39988d0,trim ECO,,,,,,,,,eco/trim.tcl on S4's database: strip 15.42 um; 68 east pins moved; grid cut back (46 shapes cut, 368 removed); reroute stopped with DRT-1231 on u_filter.g_key[4].stored_key[37]/D
