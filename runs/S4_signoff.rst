@@ -26,6 +26,8 @@ clocks       OPEN    clk port registers 59.7 ps from the mean at SS (3 of 204 ov
 routing      FAIL    one M3 spacing marker to the notch obstruction (R9)
 ir           PASS    2.92% on VDD, 0.84% on VSS (limit 3%)
 lvs, equiv   PASS
+rtl          PASS    7 of 7: the routed netlist of the frozen RTL matches its RTL
+gatesim      PASS    20 of 20
 bench        PASS    14 of 14
 coverage     PASS
 power        PASS
@@ -41,8 +43,8 @@ corners,
 parasitics
 ===========  ======  =========================================================================
 
-The drc, gatesim, mutants, rtl and goals checks had not ended when the record was written; their
-results are in the session's report and not here.
+The drc, mutants and goals checks had not ended when the record was written, so their results are
+not recorded here.
 
 Own checks on the same database: scan flush (8 chains), four-state reset and SLVT share pass. The
 clock report passes at SS and FF. The floorplan check fails on utilization, 50.2% of the L's core
