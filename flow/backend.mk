@@ -20,7 +20,10 @@ FLE_ECO2_EXTRACT_INPUTS = $(FLE_BUILD)/5_3_eco.odb $(FLE_BACKEND_COMMON) $(FLE_S
 FLE_VT_SWAP_INPUTS = $(FLE_BUILD)/5_3_eco.spef $(FLE_BUILD)/5_3_eco.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/eco_vt.tcl
 FLE_SPLIT_INPUTS = $(FLE_BUILD)/5_4_vt.odb $(FLE_BUILD)/5_3_eco.spef $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/eco_split.tcl
 FLE_SPLIT_ROUTE_INPUTS = $(FLE_BUILD)/5_5_split_placed.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/drt_session.tcl
-FLE_FINAL_INPUTS = $(FLE_BUILD)/5_5_split.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/final.tcl
+FLE_SPLIT_EXTRACT_INPUTS = $(FLE_BUILD)/5_5_split.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/eco_extract.tcl
+FLE_PORT_INPUTS = $(FLE_BUILD)/5_5_split.spef $(FLE_BUILD)/5_5_split.odb $(FLE_BACKEND_COMMON) constraints/fle_func.sdc \
+	$(FLE_SCRIPTS)/eco_port.tcl
+FLE_FINAL_INPUTS = $(FLE_BUILD)/5_6_port.odb $(FLE_BACKEND_COMMON) $(FLE_SCRIPTS)/final.tcl
 FLE_GDS_INPUTS = $(FLE_BUILD)/final.def $(FLE_PLATFORM)/KLayout/asap7.lyt $(FLE_SCRIPTS)/layout_image.py
 FLE_VIEWS_INPUTS = $(FLE_BUILD)/final.odb $(FLE_BUILD)/final.gds $(FLE_BUILD)/final.v $(FLE_SCRIPTS)/load.tcl \
 	$(FLE_SCRIPTS)/corners.tcl $(FLE_SCRIPTS)/views.tcl constraints/fle_func.sdc constraints/fle_shift.sdc \
@@ -59,7 +62,13 @@ $(FLE_BUILD)/split.key: $(FLE_BUILD)/5_4_vt.odb fle-force
 $(FLE_BUILD)/splitroute.key: $(FLE_BUILD)/5_5_split_placed.odb fle-force
 	$(call fle_key,$(FLE_SPLIT_ROUTE_INPUTS),)
 
-$(FLE_BUILD)/final.key: $(FLE_BUILD)/5_5_split.odb fle-force
+$(FLE_BUILD)/splitextract.key: $(FLE_BUILD)/5_5_split.odb fle-force
+	$(call fle_key,$(FLE_SPLIT_EXTRACT_INPUTS),)
+
+$(FLE_BUILD)/port.key: $(FLE_BUILD)/5_5_split.spef fle-force
+	$(call fle_key,$(FLE_PORT_INPUTS),)
+
+$(FLE_BUILD)/final.key: $(FLE_BUILD)/5_6_port.odb fle-force
 	$(call fle_key,$(FLE_FINAL_INPUTS),)
 
 $(FLE_BUILD)/gds.key: $(FLE_BUILD)/final.def fle-force
@@ -145,6 +154,17 @@ $(FLE_BUILD)/5_5_split.odb: $(FLE_BUILD)/splitroute.key
 	rm -f $@
 	$(call fle_drt_attempts,$(FLE_OPENROAD),$(FLE_BUILD),5_5_split)
 
+# PORT PATHS AS SIGN-OFF TIMES THEM
+# Threshold swaps on paths from input ports, timed on the functional SDC read after the split stage's own
+# extraction, so that the budgets count from the register that sign-off takes.
+$(FLE_BUILD)/5_5_split.spef: $(FLE_BUILD)/splitextract.key
+	FLE_EXTRACT_STAGE=5_5_split $(FLE_OPENROAD) $(FLE_SCRIPTS)/eco_extract.tcl > $(FLE_BUILD)/5_6_extract.log 2>&1 \
+		|| { tail -n 30 $(FLE_BUILD)/5_6_extract.log; rm -f $@; false; }
+
+$(FLE_BUILD)/5_6_port.odb: $(FLE_BUILD)/port.key
+	rm -f $@
+	$(FLE_OPENROAD) $(FLE_SCRIPTS)/eco_port.tcl > $(FLE_BUILD)/5_6_port.log 2>&1 || { tail -n 30 $(FLE_BUILD)/5_6_port.log; false; }
+
 # FILL AND FINAL DATABASE
 $(FLE_BUILD)/final.odb: $(FLE_BUILD)/final.key
 	$(FLE_OPENROAD) $(FLE_SCRIPTS)/final.tcl > $(FLE_BUILD)/6_final.log 2>&1 || { tail -n 30 $(FLE_BUILD)/6_final.log; false; }
@@ -185,7 +205,7 @@ $(FLE_HANDOFF)/fle_top.lef: $(FLE_BUILD)/views.key
 cts: $(FLE_BUILD)/4_cts.odb
 grt: $(FLE_BUILD)/5_1_grt.odb
 route: $(FLE_BUILD)/5_route.odb
-eco: $(FLE_BUILD)/5_5_split.odb
+eco: $(FLE_BUILD)/5_6_port.odb
 final: $(FLE_BUILD)/final.odb
 gds: $(FLE_BUILD)/final.gds
 views: $(FLE_HANDOFF)/fle_top.lef

@@ -40,3 +40,5 @@ E5,39988d0,ECO,-5.6,-5.7,0.0,,0,7218.8,42066,49.6,flow 3974b53: second round wit
 S7,39988d0,sign-off,-0.2,-0.3,0.0,,0,7218.8,42066,49.6,make signoff on E5 with swaps (flow 37713d7): 26 checks pass; slew 340.6 ps on one net's loads; req_valid input path -0.2 ps; trimmed revision stopped
 E6,39988d0,ECO,,,,,0,7219.3,42069,49.6,flow 30f6926: three nets over 300 ps of slew split with a second buffer; 0 markers in one session (35 min)
 S9,39988d0,sign-off,-0.5,-1.1,0.0,,0,7219.3,42069,49.6,signoff run --record on E6 (flow 30f6926): slack open on three req_valid input paths; every other check passes
+E7,39988d0,ECO,9.7,0.0,7.0,,0,7219.3,42069,49.6,eco_port.tcl on the split stage's extraction with the functional SDC read after the SPEF: 52 port paths under 8 ps; one cell swapped to SLVT (_44627_); no route
+S10,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,signoff run --record on E7: 27 checks pass; slack fails only on the stale pending row fle:slack (nothing under it fails)

@@ -13,8 +13,8 @@ fle,hold_slack_ns,0.006954
 fle,learn_interval_excess,-10.21
 fle,max_delays_ns,0.833
 fle,period_ns,0.8333
-fle,power_mw,98.6501
-fle,setup_slack_ns,-0.00051
+fle,power_mw,98.6504
+fle,setup_slack_ns,0.009694
 fle,synth_cells,36012
 fle,timed_endpoints,40202
 fle,wire_length_um,522549

@@ -1,7 +1,7 @@
 source flow/scripts/corners.tcl
 set corners {SS FF}
-# The base revision's last ECO stage is 5_5_split, the trimmed revision's 5_2_eco.
-set last_stage [expr {[info exists ::env(FLE_FINAL_FROM)] ? $::env(FLE_FINAL_FROM) : "5_5_split"}]
+# The base revision's last ECO stage is 5_6_port, the trimmed revision's 5_2_eco.
+set last_stage [expr {[info exists ::env(FLE_FINAL_FROM)] ? $::env(FLE_FINAL_FROM) : "5_6_port"}]
 load_built_stage $last_stage $corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
