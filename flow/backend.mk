@@ -192,7 +192,7 @@ $(FLE_BUILD)/final.gds: $(FLE_BUILD)/gds.key
 FLE_VIEW_SESSIONS := SS TT FF shift func
 
 $(FLE_HANDOFF)/fle_top.lef: $(FLE_BUILD)/views.key
-	rm -f $@
+	rm -rf $(FLE_HANDOFF)
 	mkdir -p $(FLE_HANDOFF)
 	cp $(FLE_BUILD)/final.gds $(FLE_HANDOFF)/fle_top.gds
 	cp $(FLE_BUILD)/final.v $(FLE_HANDOFF)/fle_top.v
