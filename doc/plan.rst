@@ -571,7 +571,10 @@ The first plan asked for 50 ps. The advance is set by the net of the tile's tree
 SRAM's own clock buffer, and the candidate nets lie 15 to 30 ps apart, so 50 ps is reached only
 within that step. On the routed layout of the frozen RTL the leads are 33.8 to 68.9 ps at SS and
 11.5 to 44.2 ps at FF (run S4, own clock report), and 29.2 to 63.8 ps at SS and 10.1 to 41.0 ps at
-FF after the ECO stages (run S9), where tile 0's two SRAMs fall 0.8 and 0.1 ps under the band. We change the plan's figure to a band of 30 to
+FF after the ECO stages (runs S9 and S11), where tile 0's two SRAMs fall 0.8 and 0.1 ps under the
+band (not met). Their read paths keep 55.6 and 87.6 ps of setup slack at SS, and their inputs 79.3
+and 82.0 ps of hold at SS (an OpenSTA session on the final database of run S11 with the ``func``
+SDC read after the SPEF, as sign-off reads it). We change the plan's figure to a band of 30 to
 70 ps at SS, for these reasons:
 
 * A lead under 30 ps would leave the read path short, since the 240 ps clock to output of the

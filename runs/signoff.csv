@@ -18,3 +18,22 @@ fle,setup_slack_ns,0.009694
 fle,synth_cells,36012
 fle,timed_endpoints,40202
 fle,wire_length_um,522549
+fle_trim,bench_cycles,21308
+fle_trim,bench_learn_interval,5.79
+fle_trim,bench_lookup_interval,2
+fle_trim,bench_lookup_latency,8
+fle_trim,bench_recirc_depth,14
+fle_trim,cell_area_um2,7219.33
+fle_trim,core_area_um2,46616
+fle_trim,die_area_um2,47108.1
+fle_trim,excepted_endpoints,8
+fle_trim,exceptions,8
+fle_trim,hold_slack_ns,0.006954
+fle_trim,learn_interval_excess,-10.21
+fle_trim,max_delays_ns,0.833
+fle_trim,period_ns,0.8333
+fle_trim,power_mw,98.6509
+fle_trim,setup_slack_ns,0.009503
+fle_trim,synth_cells,36012
+fle_trim,timed_endpoints,40202
+fle_trim,wire_length_um,521693

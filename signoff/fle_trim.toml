@@ -18,8 +18,8 @@ gds = "build/fle/$rev/final.gds"
 [frozen]
 start = "build/fle/base/final.odb"
 keep = ["logic", "placement", "pins", "pin_order"]
-except = ["fid_*", "ntf_*", "FILLER_*"]
-reason = "the free-ID and notify pins stand on the east edge of the south leg, which moves west by the strip; the fill is removed before the edit and placed again after the repair"
+except = ["fid_*", "ntf_*"]
+reason = "the free-ID and notify pins stand on the east edge of the south leg, which moves west by the strip"
 
 # GOALS
 [[goal]]
