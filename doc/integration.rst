@@ -11,9 +11,8 @@ The block comes in two revisions. The base revision goes to top-level integratio
 trimmed revision gives the east strip of the south leg to the counter block, and replaces the base
 revision at the next floorplan drop.
 
-Measured figures below carry the run they come from. Figures marked S2 were measured on the
-262 x 198 um outline that preceded the present 257 x 195 um one, and will be replaced by those of
-the first sign-off run on the new outline.
+Measured figures below carry the run they come from: S14 and S15 are the sign-off runs of release
+1.0 on the base and the trimmed revision, V2 the hand-off views of both.
 
 Hand-off views
 --------------
@@ -44,7 +43,7 @@ final stage must be built first (``make gds`` for the base revision, ``make trim
 one). They are written again whenever the content of those files, of the view scripts, of the two
 mode SDCs or of the kit's extraction rules changes. The five OpenROAD sessions run one after the
 other at 4 threads, and each leaves its log (``7_views_SS.log`` and so on) in the revision's build
-folder. On the final database of run S2 they took 4 minutes (run V1).
+folder. On the final databases of release 1.0 they took about 5 minutes a revision (run V2).
 
 * Each corner's session loads only that corner, extracts the routed wires, writes the SPEF and
   reads it back, and then writes the Liberty view timed on exactly that SPEF. With SS and FF loaded
@@ -86,10 +85,22 @@ Clock           Mean latency at SS (ps)     Mean latency at FF (ps)
 ``axi_clk``     339                         206
 ==============  ==========================  ==========================
 
-The latencies are from the port to the mean of the clock's registers (run S9, final stage's tree
-report). The ``clk`` port registers stand within 17.3 ps of their mean at SS in the own report,
-and sign-off finds none of its 204 over its 41.7 ps (29.2 ps at SS in run S5). The views of this
-pass have not been written yet; the figures of run V1 below are the first pass's.
+The latencies are from the port to the mean of the clock's registers (run S14, final stage's tree
+report, run S14; the trimmed revision's are within 1 ps of them, run S15). The ``clk`` port
+registers stand within 13.8 ps of their mean at SS in the own clock report, and sign-off's clocks
+check passes on both revisions.
+
+Arcs of the Liberty views at the smallest load and slew of each table (run V2):
+
+=================================  ========  ========  ========  ==============
+Arc (ps)                           SS        TT        FF        trimmed, SS
+=================================  ========  ========  ========  ==============
+``clk`` to ``res_valid`` rise      428.8     318.3     255.2     428.6
+``clk`` to ``ntf_valid`` rise      434.1     319.9     254.2     433.1
+``axi_clk`` to ``s_axi_rvalid``    479.4     347.4     271.4     479.2
+``req_valid`` setup                88.6      48.5      30.4      88.7
+``req_valid`` hold                 152.1     127.3     112.9     152.0
+=================================  ========  ========  ========  ==============
 
 Resets
 ------
@@ -165,12 +176,12 @@ flop passes its scan data on inverted and the lockup latches do not invert, so a
 number of flops returns its pattern complemented.
 
 ==============================  ======================================
-Figure (run S2)                 Value
+Figure (runs S14, S15)          Value
 ==============================  ======================================
 scan flops                      9,287
 chain 0                         1,160 flops, pattern returned as is
 chains 1 to 7                   1,161 flops each, pattern complemented
-lockup latches                  245
+lockup latches                  265
 ==============================  ======================================
 
 The chain lengths come from scan insertion after placement and are recorded in runs/. The scan
@@ -190,10 +201,10 @@ so the chip must budget it separately from our 3%. Fewer or point-like connectio
 share, and that case has not been measured.
 
 ==============================  ======================================
-Figure (run S2)                 Value
+Figure (run S14)                Value
 ==============================  ======================================
-power, workload at TT           98.6 mW, of which 75.0 mW in the SRAMs
-static IR drop                  0.96% on VDD, 0.93% on VSS
+power, workload at TT           98.7 mW, of which 75.0 mW in the SRAMs
+static IR drop                  2.94% on VDD, 0.84% on VSS
 ==============================  ======================================
 
 Pins
@@ -253,5 +264,7 @@ others:
 * The trimmed revision must meet every target of the base revision, with utilization at most 54%
   in place of 50%.
 
-Both revisions keep the same clocks, resets, scan chains and port budgets. The views of the
-trimmed revision have not been written yet.
+Both revisions keep the same clocks, resets, scan chains and port budgets. In release 1.0 the
+trimmed revision's ECO resized no cell and added none, since no path through the east nets came
+near a miss (run X2), so its netlist equals the base's; its SPEF and Liberty differ in the east
+nets only (the ``ntf_valid`` arc is 0.9 ps shorter at SS, run V2).

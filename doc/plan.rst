@@ -572,7 +572,10 @@ SRAM's own clock buffer, and the candidate nets lie 15 to 30 ps apart, so 50 ps 
 within that step. On the routed layout of the frozen RTL the leads are 33.8 to 68.9 ps at SS and
 11.5 to 44.2 ps at FF (run S4, own clock report), and 29.2 to 63.8 ps at SS and 10.1 to 41.0 ps at
 FF after the ECO stages (runs S9 and S11), where tile 0's two SRAMs fall 0.8 and 0.1 ps under the
-band (not met). Their read paths keep 55.6 and 87.6 ps of setup slack at SS, and their inputs 79.3
+band (not met). These leads are midway between early and late arrival, as sign-off measures
+arrivals; the own clock report takes late arrivals and reads 34.6 to 70.3 ps at SS (run S14), where
+tile 3 bank 1 stands 0.3 ps over the band's top (not met). The band does not yet say which arrival
+it means. Tile 0's read paths keep 55.6 and 87.6 ps of setup slack at SS, and their inputs 79.3
 and 82.0 ps of hold at SS (an OpenSTA session on the final database of run S11 with the ``func``
 SDC read after the SPEF, as sign-off reads it). We change the plan's figure to a band of 30 to
 70 ps at SS, for these reasons:
@@ -732,6 +735,12 @@ sign-off figures of both revisions are in runs/ and the README. The trimmed revi
 netlist, so its cells stand near 52% of the smaller core, and the ECO after the trim may add
 about 830 um2 of sizing and buffers before it reaches 54%. We neither pad nor cut the design to
 move that figure.
+
+Measured in release 1.0 (runs S14 and S15, floorplan check): the base revision holds 7,219.3 um2 of
+cells, 173 um2 of taps and 11,236 um2 of SRAMs, 49.6% of its 37,586 um2 L (50.2% of its 37,118 um2
+core). The trimmed revision cut the 15.42 x 97.5 um strip, which held no cell, and its ECO added
+none, so the same area stands at 51.6% of the 36,083 um2 trimmed L and 52.3% of its 35,625 um2
+core, against about 51.7% of the core derived above; the 54% limit on the L leaves about 860 um2.
 
 Learning rate
 -------------

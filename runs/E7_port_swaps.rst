@@ -35,8 +35,8 @@ at a time, takes ``u_filter.g_key[3].stored_key[76]/CLK`` at SS. The stage read 
 Sign-off reading (S10)
 ----------------------
 
-``signoff run signoff/fle.toml --record`` on the final database of this stage (flow commit of this
-record):
+``signoff run signoff/fle.toml --record`` on the final database of this stage (flow commit
+076aea3):
 
 =============  =======  ==================================================================
 Check          Verdict  Figure
@@ -48,5 +48,4 @@ every other    PASS     27 checks, as in S9; clocks, electrical, routing, ir, dr
                         equiv, gatesim, mutants and goals among them
 =============  =======  ==================================================================
 
-The row is removed with this stage. The whole run of record for the base revision is the one
-that ``make signoff`` makes (see the run table).
+The row was removed with this stage. The runs of record are S14 to S17 (runs/X2_trim_release.rst).

@@ -42,3 +42,12 @@ E6,39988d0,ECO,,,,,0,7219.3,42069,49.6,flow 30f6926: three nets over 300 ps of s
 S9,39988d0,sign-off,-0.5,-1.1,0.0,,0,7219.3,42069,49.6,signoff run --record on E6 (flow 30f6926): slack open on three req_valid input paths; every other check passes
 E7,39988d0,ECO,9.7,0.0,7.0,,0,7219.3,42069,49.6,eco_port.tcl on the split stage's extraction with the functional SDC read after the SPEF: 52 port paths under 8 ps; one cell swapped to SLVT (_44627_); no route
 S10,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,signoff run --record on E7: 27 checks pass; slack fails only on the stale pending row fle:slack (nothing under it fails)
+S11,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,make signoff on commit 3a226f5: fle SIGNOFF PASS (28 checks); own checks and kept edges pass
+X2,39988d0,trim ECO,9.5,0.0,7.0,,0,7219.3,42069,51.6,make trim on E7's final database: strip 15.42 um; 68 east pins moved; 68 nets routed again with 0 markers (33 min); no path through the east nets near a miss so no repair; figures from S15
+S12,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,fle_trim in the same make signoff as S11: SIGNOFF FAIL on frozen alone (except FILLER_* matched no change)
+S13,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,signoff run --record on fle_trim after FILLER_* left the frozen except list: SIGNOFF PASS (29 checks)
+V2,39988d0,views,,,,,,,,,make views on both revisions' final databases: GDS LEF netlist Liberty and SPEF for SS TT FF and SDC for func and shift; about 5 min a revision
+S14,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,make signoff --record on commit ecf8918 (release 1.0): fle SIGNOFF PASS; own checks pass
+S15,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,same make signoff: fle_trim SIGNOFF PASS; own checks and kept-edge comparison pass
+S16,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,make release: signoff run --release on fle: SIGNOFF PASS (29 checks)
+S17,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,make release: signoff run --release on fle_trim
