@@ -12,7 +12,8 @@ The block is hardened flat in ASAP7 at 1.2 GHz as level ``fle`` with top module 
 plan about 38,000 placed cells at ``RECIRC_DEPTH`` 14, and about 40,600 once the clock tree, repair
 and routing are in. These are the measured counts (37,773 placed in run P7, 37,352 placed on the
 frozen RTL in run T1, 40,576 routed in run S2), and they replace the first estimate of about 50,000
-placed cells. The block has eight ``fakeram_256x128`` SRAMs in an L-shaped outline whose north-east
+placed cells. Release 1.0 has 37,514 placed and 42,069 routed (runs P9 and S14), the ECO stages'
+hold and slew buffers included. The block has eight ``fakeram_256x128`` SRAMs in an L-shaped outline whose north-east
 quarter is left to the pipeline's header delay buffer.
 
 What is seen at the ports and registers, with every race between requests, is specified in
@@ -41,7 +42,8 @@ port. The rtl check passes on the placed netlist of the change (run T1).
 The pass's other misses call for no RTL change:
 
 * The engine's pass-word select from the queue's valid bits misses setup by 11.1 ps at SS after
-  the ECO stage (run S2). It is the RTL candidate if the next tree and ECO stage do not close it.
+  the ECO stage (run S2). It was the RTL candidate had the next tree and ECO stages not closed it;
+  they did (setup +9.7 ps at SS in run S14), so the select stays where it is.
 * The ``clk`` port-register spread, the clock-pin slew and the SRAM leads come from the tree.
 
 The queue registers its choice of entry one edge before a pass starts, so in one corner a new
