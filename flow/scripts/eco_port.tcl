@@ -100,6 +100,74 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts "[llength [lsort -unique $swapped]] cells swapped to SLVT"
 puts [format "hold after the swaps: %.1f ps" [expr {[hold_slack] * 1e12}]]
+
+# SRAM CLOCK LEADS
+# The specification holds each SRAM's clock 30 to 70 ps ahead of its tile's flops at SS. Run S14 read tile 0's
+# SRAMs at 29.2 and 29.9 ps midway between early and late arrival, and tile 3 bank 1 at 70.3 ps on late
+# arrivals (own clock report). Each SRAM has a clock buffer of its own, so its threshold moves the lead alone:
+# SLVT for a lead within 2 ps of the band's bottom by either measure, RVT for one within 2 ps of its top; the
+# margin covers this session's parasitics, read before fill, which put tile 0 1.7 ps higher than run S14 did.
+# A later SRAM clock costs hold on the SRAM's inputs, so a swap that leaves under 3 ps of hold is taken back.
+proc late_arrival_ps {pin} {
+  return [expr {[[sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max] arrival] * 1e12}]
+}
+proc sram_leads {} {
+  set late [dict create]
+  set midway [dict create]
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [get_full_name $pin]
+    dict set late $name [late_arrival_ps $pin]
+    dict set midway $name [expr {[dict get $by_corner SS] * 1e12}]
+  }
+  set leads [dict create]
+  foreach cell [get_cells -filter "ref_name == fakeram_256x128" *] {
+    set name [get_full_name $cell]
+    regexp {^(.*\.)u_bank_\d} $name -> tile
+    set pin [sta::find_pin $name/clk]
+    set sram_midway [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk SS] * 1e12}]
+    set late_times {}
+    set midway_times {}
+    dict for {flop time} $late {
+      if {[string first $tile $flop] == 0} {
+        lappend late_times $time
+        lappend midway_times [dict get $midway $flop]
+      }
+    }
+    dict set leads $name [list \
+      [expr {[tcl::mathop::+ {*}$late_times] / [llength $late_times] - [late_arrival_ps $pin]}] \
+      [expr {[tcl::mathop::+ {*}$midway_times] / [llength $midway_times] - $sram_midway}] \
+      [sta::sta_to_db_inst $cell]]
+  }
+  return $leads
+}
+set block [ord::get_db_block]
+dict for {name lead} [sram_leads] {
+  lassign $lead late_lead midway_lead sram
+  set buffer [[[$sram findITerm clk] getNet] getFirstOutput]
+  set buffer [$buffer getInst]
+  set master [[$buffer getMaster] getName]
+  set twin $master
+  if {min($late_lead, $midway_lead) < 32.0} {
+    set twin [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL}]
+  } elseif {max($late_lead, $midway_lead) > 68.0} {
+    set twin [regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R}]
+  }
+  puts [format "%-34s lead %.1f ps late, %.1f ps midway, buffer %s %s" $name $late_lead $midway_lead \
+    [$buffer getName] $master]
+  if {$twin ne $master} {
+    $buffer swapMaster [[ord::get_db] findMaster $twin]
+    if {[hold_slack] < 3e-12} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      puts "  [$buffer getName] kept: as $twin it misses hold"
+    } else {
+      puts "  [$buffer getName] to $twin"
+    }
+  }
+}
+dict for {name lead} [sram_leads] {
+  puts [format "%-34s lead %.1f ps late, %.1f ps midway" $name {*}[lrange $lead 0 1]]
+}
+puts [format "hold after the SRAM clock swaps: %.1f ps" [expr {[hold_slack] * 1e12}]]
 report_stage_summary 5_6_port $corners
 report_checks -path_delay max -scenes SS -from [all_inputs] -group_path_count 5 -format end
 report_checks -path_delay max -scenes SS -group_path_count 5 -format end
