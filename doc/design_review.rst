@@ -211,4 +211,4 @@ implements. The outline was sized again from the frozen RTL's routed area.
      - The box is 257 x 195 um, sized from run R7's routed area (specification, Area and
        utilization), with the outline's numbers in one file of the flow.
      - floorplan check (utilization of the L) and the sign-off goal on ``die_area_um2``: 49.6%
-       of the base L and 51.6% of the trimmed L, goals met (runs S14, S15)
+       of the base L and 51.6% of the trimmed L, goals met (runs S18, S19)

@@ -11,7 +11,7 @@ The block comes in two revisions. The base revision goes to top-level integratio
 trimmed revision gives the east strip of the south leg to the counter block, and replaces the base
 revision at the next floorplan drop.
 
-Measured figures below carry the run they come from: S14 and S15 are the sign-off runs of release
+Measured figures below carry the run they come from: S18 and S19 are the sign-off runs of release
 1.0 on the base and the trimmed revision, V2 the hand-off views of both.
 
 Hand-off views
@@ -85,9 +85,9 @@ Clock           Mean latency at SS (ps)     Mean latency at FF (ps)
 ``axi_clk``     339                         206
 ==============  ==========================  ==========================
 
-The latencies are from the port to the mean of the clock's registers (run S14, final stage's tree
-report, run S14; the trimmed revision's are within 1 ps of them, run S15). The ``clk`` port
-registers stand within 13.8 ps of their mean at SS in the own clock report, and sign-off's clocks
+The latencies are from the port to the mean of the clock's registers (final stage's tree report,
+run S18; the trimmed revision's are within 1 ps of them, run S19). The ``clk`` port
+registers stand within 14.0 ps of their mean at SS in the own clock report, and sign-off's clocks
 check passes on both revisions.
 
 Arcs of the Liberty views at the smallest load and slew of each table (run V2):
@@ -96,7 +96,7 @@ Arcs of the Liberty views at the smallest load and slew of each table (run V2):
 Arc (ps)                           SS        TT        FF        trimmed, SS
 =================================  ========  ========  ========  ==============
 ``clk`` to ``res_valid`` rise      428.8     318.3     255.2     428.6
-``clk`` to ``ntf_valid`` rise      434.1     319.9     254.2     433.1
+``clk`` to ``ntf_valid`` rise      433.9     319.8     254.1     433.0
 ``axi_clk`` to ``s_axi_rvalid``    479.4     347.4     271.4     479.2
 ``req_valid`` setup                88.6      48.5      30.4      88.7
 ``req_valid`` hold                 152.1     127.3     112.9     152.0
@@ -176,7 +176,7 @@ flop passes its scan data on inverted and the lockup latches do not invert, so a
 number of flops returns its pattern complemented.
 
 ==============================  ======================================
-Figure (runs S14, S15)          Value
+Figure (runs S18, S19)          Value
 ==============================  ======================================
 scan flops                      9,287
 chain 0                         1,160 flops, pattern returned as is
@@ -201,7 +201,7 @@ so the chip must budget it separately from our 3%. Fewer or point-like connectio
 share, and that case has not been measured.
 
 ==============================  ======================================
-Figure (run S14)                Value
+Figure (run S18)                Value
 ==============================  ======================================
 power, workload at TT           98.7 mW, of which 75.0 mW in the SRAMs
 static IR drop                  2.94% on VDD, 0.84% on VSS

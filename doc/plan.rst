@@ -12,9 +12,9 @@ The block is hardened flat in ASAP7 at 1.2 GHz as level ``fle`` with top module 
 plan about 38,000 placed cells at ``RECIRC_DEPTH`` 14, and about 40,600 once the clock tree, repair
 and routing are in. These are the measured counts (37,773 placed in run P7, 37,352 placed on the
 frozen RTL in run T1, 40,576 routed in run S2), and they replace the first estimate of about 50,000
-placed cells. Release 1.0 has 37,514 placed and 42,069 routed (runs P9 and S14), the ECO stages'
-hold and slew buffers included. The block has eight ``fakeram_256x128`` SRAMs in an L-shaped outline whose north-east
-quarter is left to the pipeline's header delay buffer.
+placed cells. Release 1.0 has 37,514 placed and 42,069 routed (runs P9 and S18), the ECO stages'
+hold and slew buffers included. The block has eight ``fakeram_256x128`` SRAMs in an L-shaped
+outline whose north-east quarter is left to the pipeline's header delay buffer.
 
 What is seen at the ports and registers, with every race between requests, is specified in
 "Zaragoza-FLE ports and registers". The credit links follow "Mise en oeuvre de techniques de demonstration
@@ -43,7 +43,7 @@ The pass's other misses call for no RTL change:
 
 * The engine's pass-word select from the queue's valid bits misses setup by 11.1 ps at SS after
   the ECO stage (run S2). It was the RTL candidate had the next tree and ECO stages not closed it;
-  they did (setup +9.7 ps at SS in run S14), so the select stays where it is.
+  they did (setup +9.7 ps at SS in run S18), so the select stays where it is.
 * The ``clk`` port-register spread, the clock-pin slew and the SRAM leads come from the tree.
 
 The queue registers its choice of entry one edge before a pass starts, so in one corner a new
@@ -571,25 +571,31 @@ inputs (eight macros of 128 data, 8 address, ``we`` and ``ce`` pins).
 
 The first plan asked for 50 ps. The advance is set by the net of the tile's tree that feeds each
 SRAM's own clock buffer, and the candidate nets lie 15 to 30 ps apart, so 50 ps is reached only
-within that step. On the routed layout of the frozen RTL the leads are 33.8 to 68.9 ps at SS and
-11.5 to 44.2 ps at FF (run S4, own clock report), and 29.2 to 63.8 ps at SS and 10.1 to 41.0 ps at
-FF after the ECO stages (runs S9 and S11), where tile 0's two SRAMs fall 0.8 and 0.1 ps under the
-band (not met). These leads are midway between early and late arrival, as sign-off measures
-arrivals; the own clock report takes late arrivals and reads 34.6 to 70.3 ps at SS (run S14), where
-tile 3 bank 1 stands 0.3 ps over the band's top (not met). The band does not yet say which arrival
-it means. Tile 0's read paths keep 55.6 and 87.6 ps of setup slack at SS, and their inputs 79.3
-and 82.0 ps of hold at SS (an OpenSTA session on the final database of run S11 with the ``func``
-SDC read after the SPEF, as sign-off reads it). We change the plan's figure to a band of 30 to
-70 ps at SS, for these reasons:
+within that step. We change the plan's figure to a band of 30 to 70 ps at SS, by both measures
+that the project uses: late arrivals (own clock report) and arrivals midway between early and
+late (final stage's tree report, as sign-off measures arrivals).
+
+On the routed layout of the frozen RTL the leads were 33.8 to 68.9 ps at SS (run S4, own clock
+report). After the ECO stages run S14 read 29.2 to 63.8 ps midway and 34.6 to 70.3 ps late, so
+tile 0's SRAMs stood under the band by the one measure and tile 3 bank 1 over it by the other.
+Each SRAM has a clock buffer of its own (BUFx12f), whose threshold moves that SRAM's lead alone and
+keeps its footprint and wires. The port stage (run E8) swaps it to SLVT where a lead lies within
+2 ps of the band's bottom and to RVT where it lies within 2 ps of its top, by either measure:
+tile 0's two buffers went to SLVT (about +6 ps) and those of tiles 1 and 3 to RVT (about -10 to
+-13 ps). The final database reads 35.2 to 56.4 ps midway and 41.0 to 63.2 ps late at SS (runs E8
+and S18), inside the band by both measures.
 
 * A lead under 30 ps would leave the read path short, since the 240 ps clock to output of the
-  SRAM's typical view is an estimate (Timing budgets). No run put an SRAM read path among the
-  worst paths at 33.8 ps.
-* A longer lead costs input hold. In run S4 no hold miss was at an SRAM input, with five delay
-  cells driving SRAM pins directly (all on tile 1 bank 0, at 64.1 ps), out of 2,318 in the block.
-  Delay cells further up the input paths were not attributed to the SRAMs, so the full hold cost
-  of the lead is not counted.
+  SRAM's typical view is an estimate (Timing budgets). Tile 0 bank 0 keeps the least read setup,
+  62.0 ps at SS at a 35.2 ps lead.
+* A shorter lead costs input hold, since the tile's flops launch the SRAM's inputs: the RVT
+  buffers left tile 3's inputs 3.5 ps of hold at FF, against 9.5 to 25.5 ps on the other tiles,
+  and the stage takes back any swap that leaves under 3 ps. A longer lead takes the same time
+  from input setup, which keeps at least 126.8 ps at SS (tile 3 bank 0).
 * The tool's own tree, which gives no lead, clocked the SRAMs over 100 ps away from their tiles.
+
+The read setup, input setup and hold figures come from an OpenSTA session on the final database
+of run E8 with the ``func`` SDC read after the SPEF at SS and FF.
 
 Timing budgets
 --------------
@@ -738,7 +744,7 @@ netlist, so its cells stand near 52% of the smaller core, and the ECO after the 
 about 830 um2 of sizing and buffers before it reaches 54%. We neither pad nor cut the design to
 move that figure.
 
-Measured in release 1.0 (runs S14 and S15, floorplan check): the base revision holds 7,219.3 um2 of
+Measured in release 1.0 (runs S18 and S19, floorplan check): the base revision holds 7,219.3 um2 of
 cells, 173 um2 of taps and 11,236 um2 of SRAMs, 49.6% of its 37,586 um2 L (50.2% of its 37,118 um2
 core). The trimmed revision cut the 15.42 x 97.5 um strip, which held no cell, and its ECO added
 none, so the same area stands at 51.6% of the 36,083 um2 trimmed L and 52.3% of its 35,625 um2

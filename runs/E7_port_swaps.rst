@@ -48,4 +48,4 @@ every other    PASS     27 checks, as in S9; clocks, electrical, routing, ir, dr
                         equiv, gatesim, mutants and goals among them
 =============  =======  ==================================================================
 
-The row was removed with this stage. The runs of record are S14 to S17 (runs/X2_trim_release.rst).
+The row was removed with this stage. The runs of record are S18 to S21 (runs/X2_trim_release.rst).

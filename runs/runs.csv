@@ -47,7 +47,12 @@ X2,39988d0,trim ECO,9.5,0.0,7.0,,0,7219.3,42069,51.6,make trim on E7's final dat
 S12,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,fle_trim in the same make signoff as S11: SIGNOFF FAIL on frozen alone (except FILLER_* matched no change)
 S13,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,signoff run --record on fle_trim after FILLER_* left the frozen except list: SIGNOFF PASS (29 checks)
 V2,39988d0,views,,,,,,,,,make views on both revisions' final databases: GDS LEF netlist Liberty and SPEF for SS TT FF and SDC for func and shift; about 5 min a revision
-S14,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,make signoff --record on commit ecf8918 (release 1.0): fle SIGNOFF PASS; own checks pass
+S14,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,make signoff --record on commit ecf8918 (first release candidate): fle SIGNOFF PASS; own checks pass
 S15,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,same make signoff: fle_trim SIGNOFF PASS; own checks and kept-edge comparison pass
 S16,39988d0,sign-off,9.7,0.0,7.0,,0,7219.3,42069,49.6,make release: signoff run --release on fle: SIGNOFF PASS (29 checks)
 S17,39988d0,sign-off,9.5,0.0,7.0,,0,7219.3,42069,51.6,make release: signoff run --release on fle_trim
+E8,39988d0,ECO,9.7,0.0,3.5,,0,7219.3,42069,49.6,flow fc41a4c: the port stage sets the SRAMs' own clock buffers to the 30-70 ps lead band (tile 0 SLVT; tiles 1 and 3 RVT); leads 35.2-56.4 ps midway and 41.0-63.2 ps late at SS; hold 3.5 ps at FF on tile 3 SRAM inputs
+S18,39988d0,sign-off,9.7,0.0,3.5,,0,7219.3,42069,49.6,make signoff --record on commit fc41a4c (release 1.0): fle SIGNOFF PASS (28 checks); own checks pass
+S19,39988d0,sign-off,9.5,0.0,3.4,,0,7219.3,42069,51.6,same make signoff: trim rebuilt on E8 (no repair); fle_trim SIGNOFF PASS (29 checks); own checks and kept-edge comparison pass
+S20,39988d0,sign-off,9.7,0.0,3.5,,0,7219.3,42069,49.6,signoff run --release on fle (release 1.0): SIGNOFF PASS (29 checks)
+S21,39988d0,sign-off,9.5,0.0,3.4,,0,7219.3,42069,51.6,signoff run --release on fle_trim (release 1.0): SIGNOFF PASS (30 checks)

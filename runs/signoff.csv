@@ -9,11 +9,11 @@ fle,core_area_um2,49609.9
 fle,die_area_um2,50115
 fle,excepted_endpoints,8
 fle,exceptions,8
-fle,hold_slack_ns,0.006954
+fle,hold_slack_ns,0.003454
 fle,learn_interval_excess,-10.21
 fle,max_delays_ns,0.833
 fle,period_ns,0.8333
-fle,power_mw,98.6504
+fle,power_mw,98.6503
 fle,setup_slack_ns,0.009694
 fle,synth_cells,36012
 fle,timed_endpoints,40202
@@ -28,11 +28,11 @@ fle_trim,core_area_um2,46616
 fle_trim,die_area_um2,47108.1
 fle_trim,excepted_endpoints,8
 fle_trim,exceptions,8
-fle_trim,hold_slack_ns,0.006954
+fle_trim,hold_slack_ns,0.00343
 fle_trim,learn_interval_excess,-10.21
 fle_trim,max_delays_ns,0.833
 fle_trim,period_ns,0.8333
-fle_trim,power_mw,98.6509
+fle_trim,power_mw,98.6508
 fle_trim,setup_slack_ns,0.009503
 fle_trim,synth_cells,36012
 fle_trim,timed_endpoints,40202

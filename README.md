@@ -8,64 +8,65 @@ from the counter block, moving older entries through the recirculation queue whe
 bucket is full. Software inserts, deletes and reads entries over AXI4-Lite. The block is hardened
 flat in ASAP7 at 1.2 GHz, with eight fakeram_256x128 SRAMs in an L-shaped outline.
 
-![Base revision after routing (run S14)](doc/layout.png)
+![Base revision after routing (run S18)](doc/layout.png)
 
-The picture is the GDS of the base revision (run S14): the SRAM outlines, the logic cells in grey over
+The picture is the GDS of the base revision (run S18): the SRAM outlines, the logic cells in grey over
 the cell rows, and the signal wiring on M4 (orange), M5 (blue), M6 (red) and M7 (green), with the M9
 supply straps as thin lines. Straps below M9 are left out. `make gds` redraws it.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README and the run records S14 to S17. Both revisions
+Release 1.0 is the commit that carries this README and the run records S18 to S21. Both revisions
 are signed off: `signoff run` gives SIGNOFF PASS on `fle` (base) and on `fle_trim` (trimmed) in
-one `make signoff` (runs S14 and S15), and `signoff run --release` passes on both (runs S16 and
-S17). The own checks and the kept-edge comparison pass on both final databases, and `make views`
-wrote the hand-off views of both (run V2, doc/integration.rst). Sign-off does not judge the
-specification's SRAM clock lead band, and the own clock reports miss it by under 1 ps on three
-SRAMs (not met, see Open items).
+one `make signoff` (runs S18 and S19), and `signoff run --release` passes on both (runs S20 and
+S21). The own checks and the kept-edge comparison pass on both final databases, and `make views`
+wrote the hand-off views of both (run V2, doc/integration.rst). Every target of the table below
+is met.
 
 The RTL is frozen at commit 39988d0 (doc/plan.rst, RTL freeze). The base revision went through
 the 257 x 195 um outline (run P9), the clock tree (C6), global route (R8) and detailed route
 (R9), then the ECO stages on the routed database: two repair rounds (E4, E5), threshold swaps
 and a second buffer on the nets over the slew limit (E5, E6), and threshold swaps on the port
-paths timed as sign-off times them (E7). The trimmed revision is an ECO on the base revision's
-final database (`make trim`, run X2): the strip is cut, the 68 east pins move 15.42 um west and
-their nets are routed again; no path missed, so no cell was resized.
+paths timed as sign-off times them and on the SRAMs' clock buffers (E7, E8). The trimmed revision
+is an ECO on the base revision's final database (`make trim`, run X2): the strip is cut, the 68
+east pins move 15.42 um west and their nets are routed again; no path came near a miss, so no
+cell was resized.
 
 `make signoff` ran on a build folder whose stages were current by their inputs' content, so it
-rebuilt only what had changed; the stages from synthesis to the ECO were last built from empty in
-the runs named above, not in one pass. What stays open is listed under Open items.
+rebuilt only what had changed since the last runs (the port stage onwards and the trimmed
+revision); the stages from synthesis to the slew split were last built from empty in the runs
+named above, not in one pass from an empty folder. What stays open is listed under Open items.
 
 ## Targets and results
 
-Figures come from runs S14 (base) and S15 (trimmed), `make signoff` on commit ecf8918 (RTL
+Figures come from runs S18 (base) and S19 (trimmed), `make signoff` on commit fc41a4c (RTL
 39988d0), unless the source says otherwise. Every row that is not met says so.
 
 | Target (specification) | Limit | Base | Trimmed | Source |
 |---|---|---|---|---|
-| Core clock | 1.2 GHz, 833 ps, setup at SS with OCV | +9.7 ps at SS (met) | +9.5 ps at SS (met) | runs S14, S15 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +7.0 ps at FF (met) | +7.0 ps at FF (met) | runs S14, S15 |
-| Port registers near their clock's mean | 41.7 ps in sign-off, 30 ps in the plan | sign-off: `clk` 29.9 ps at SS, 24.2 at TT, 20.9 at FF, 0 of 204 over; own report: `clk` 13.9 ps, `axi_clk` 29.6 ps at SS (met) | sign-off: `clk` 29.9 ps at SS, 24.3 at TT, 20.9 at FF, 0 of 204 over; own report: `clk` 13.8 ps, `axi_clk` 29.6 ps at SS (met) | runs S14, S15, own clock report |
-| Clock-pin slew | 60 ps at TT | 48.1 ps (met) | 48.1 ps (met) | runs S14, S15 |
-| Data slew and capacitance | Liberty and SDC (320 ps) | met | met | runs S14, S15 |
-| SRAM clock lead | 30 to 70 ps at SS (specification, Clock trees) | 29.2 to 63.8 ps at SS midway between early and late; tile 0's SRAMs at 29.2 and 29.9 ps (not met). The own report's late arrivals give 34.6 to 70.3 ps, tile 3 bank 1 at 70.3 (not met) | own report 34.5 to 70.2 ps, tile 3 bank 1 at 70.2 (not met) | final stage's tree report, own clock report, runs S14, S15 |
-| Port budgets (`req` 300, `res` 350, `fid`/`ntf` 400, `s_axi` 750 ps) | as stated | met (sdc, constrained, exceptions and slack pass) | met | runs S14, S15 |
-| Lookup latency | at most 8 cycles | 8 (7 in phase) | same netlist | bench, runs S14, S15 |
-| Lookup interval | 2 cycles | 2 | same netlist | bench, runs S14, S15 |
-| Learning, depth 14 | 16 cycles a flow to 85% | 5.79 | same netlist | bench, runs S14, S15 |
+| Core clock | 1.2 GHz, 833 ps, setup at SS with OCV | +9.7 ps at SS (met) | +9.5 ps at SS (met) | runs S18, S19 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +3.5 ps at FF, an SRAM input of tile 3 (met) | +3.4 ps at FF, the same SRAM input (met) | runs S18, S19 |
+| Port registers near their clock's mean | 41.7 ps in sign-off, 30 ps in the plan | sign-off: `clk` 29.9 ps at SS, 24.2 at TT, 20.9 at FF, 0 of 204 over; own report: `clk` 14.0 ps, `axi_clk` 29.6 ps at SS (met) | sign-off: `clk` 29.9 ps at SS, 24.3 at TT, 20.9 at FF, 0 of 204 over; own report: `clk` 13.8 ps, `axi_clk` 29.6 ps at SS (met) | runs S18, S19, own clock report |
+| Clock-pin slew | 60 ps at TT | 48.1 ps (met) | 48.1 ps (met) | runs S18, S19 |
+| Data slew and capacitance | Liberty and SDC (320 ps) | met | met | runs S18, S19 |
+| SRAM clock lead | 30 to 70 ps at SS (specification, Clock trees), late and midway arrivals | 41.0 to 63.2 ps late (own clock report), 35.2 to 56.4 ps midway (final stage's report) (met) | 41.0 to 63.2 ps late, 35.2 to 56.4 ps midway (met) | runs E8, S18, S19 |
+| Port budgets (`req` 300, `res` 350, `fid`/`ntf` 400, `s_axi` 750 ps) | as stated | met (sdc, constrained, exceptions and slack pass) | met | runs S18, S19 |
+| Lookup latency | at most 8 cycles | 8 (7 in phase) | same netlist | bench, runs S18, S19 |
+| Lookup interval | 2 cycles | 2 | same netlist | bench, runs S18, S19 |
+| Learning, depth 14 | 16 cycles a flow to 85% | 5.79 | same netlist | bench, runs S18, S19 |
 | `RECIRC_DEPTH` | 8 to 14 | 14 | 14 | runs P1 to P3 |
 | Queue half-full rule | moves first over half full, as the specification now states it | `+test=queue_half_full` passes; mutant 97 caught | same netlist | run Q1 |
-| Coverage | 90% of lines and branches | passes | passes | runs S14, S15 |
+| Coverage | 90% of lines and branches | passes | passes | runs S18, S19 |
 | Placed cells | about 38,000 placed and 40,600 routed at `RECIRC_DEPTH` 14 (first estimate about 50,000) | 37,514 placed, 42,069 routed | 42,069 | runs P9, S14, S15 |
-| Outline | die box 49,300 to 50,300 um2 (base); the trimmed box's goal 47,000 to 47,200 um2 | 257 x 195 um, 50,115 um2 (met) | 241.58 x 195 um, 47,108 um2 (met) | runs S14, S15 |
+| Outline | die box 49,300 to 50,300 um2 (base); the trimmed box's goal 47,000 to 47,200 um2 | 257 x 195 um, 50,115 um2 (met) | 241.58 x 195 um, 47,108 um2 (met) | runs S18, S19 |
 | Utilization | 50% (base), at most 54% (trimmed); cells, taps and SRAMs over the L | 49.6% of the L (50.2% of the core) | 51.6% of the L (52.3% of the core) | floorplan check in `make signoff` |
 | SLVT share | at most 28% | 9.3% | 9.3% | own check in `make signoff` |
-| Static IR drop | 3% per rail at 6 mW an SRAM | 2.94% on VDD, 0.84% on VSS | 2.94% on VDD, 0.84% on VSS (the same grid, strip straps cut) | runs S14, S15 |
-| DRC, LVS and routing | clean | pass (the kit has no LVS deck: metal traced to the pins) | pass | runs S14, S15 |
+| Static IR drop | 3% per rail at 6 mW an SRAM | 2.94% on VDD, 0.84% on VSS | 2.94% on VDD, 0.84% on VSS (the same grid, strip straps cut) | runs S18, S19 |
+| DRC, LVS and routing | clean | pass (the kit has no LVS deck: metal traced to the pins) | pass | runs S18, S19 |
 | Scan | full scan, eight chains within 5% | 8 chains of 1,160 and 1,161 flops flushed clean on the final netlist | the same | own scan flush in `make signoff` |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | written (build/handoff/base) | written (build/handoff/trim) | run V2 |
-| Kept edges | south, north pins identical; east pins moved by the strip | 143 south, 106 north and 22 west pins identical, 68 east pins moved 15.42 um west in order, same layer and y (met) | | `make check-kept-edges` in run S15's `make signoff` |
-| Frozen netlist, SRAMs and kept pins | `[frozen]` in the trimmed configuration | | logic, placement, pins and pin order: 0 changes outside the 68 east pins (met) | run S15 |
+| Kept edges | south, north pins identical; east pins moved by the strip | 143 south, 106 north and 22 west pins identical, 68 east pins moved 15.42 um west in order, same layer and y (met) | | `make check-kept-edges` in run S19's `make signoff` |
+| Frozen netlist, SRAMs and kept pins | `[frozen]` in the trimmed configuration | | logic, placement, pins and pin order: 0 changes outside the 68 east pins (met) | run S19 |
 
 ## Building and testing
 
@@ -117,23 +118,23 @@ build/ and is rebuilt only when the content of its inputs changes.
 
 ## Open items
 
-- SRAM clock lead (not met): tile 0's two SRAMs lead their tile by 29.2 and 29.9 ps at SS,
-  midway between early and late, under the specification's 30 ps; their read paths keep 55.6 and
-  87.6 ps of setup slack. By the own clock report's late arrivals, tile 3 bank 1 leads by 70.3 ps,
-  over the 70 ps edge. The two reports measure the lead differently; the specification does not
-  say which it means.
+- Hold on tile 3's SRAM inputs at FF is 3.5 ps, the block's least (run S18): the RVT clock
+  buffers that bring tile 3's lead into the band took about 6 ps of it (run E8).
 - The ECO stages stack six scripts (two repair rounds, threshold swaps, the slew split, the port
-  swaps, each routed or timed in sessions of its own) where the next pass from the tree should
-  need one: the tree stage's port-register list should take the scan ports, a repair with slew
-  fixing should run before the second round's route, and every stage should read its SDC after
-  the parasitics, as the port stage does. The threshold-swap stage (eco_vt.tcl) takes every
-  startpoint for a cell, so its larger margin for port paths never applied (run E7).
-  route_eco2.tcl repeats code of route_eco.tcl.
+  and SRAM clock swaps, each routed or timed in sessions of its own) where the next pass from the
+  tree should need one: the tree stage's port-register list should take the scan ports, a repair
+  with slew fixing should run before the second round's route, the SRAM clock buffers should be
+  chosen in the tree stage, and every stage should read its SDC after the parasitics, as the port
+  stage does. The threshold-swap stage (eco_vt.tcl) takes every startpoint for a cell, so its
+  larger margin for port paths never applied (run E7). route_eco2.tcl repeats code of
+  route_eco.tcl.
 - DRT-1231 (pins of untouched nets near changed cells without access points): its cause is not
   known; the second round stripped 17,065 nets around its changed cells and routed clean.
 - The trimmed revision's repair times on the flow SDC read before the parasitics, like the base
   stages before E7; no path through the east nets came near a miss (worst 84.6 ps setup at SS),
   so it repaired nothing (run X2).
+- `make signoff` has not run from an empty build folder since the ECO stages were added; each
+  stage was built by make from committed files, in the runs above.
 - IR drop with the chip's real supply points (sign-off feeds the grid over all its top straps).
   VDD's worst point (2.94%) is the rail at y 97.47 um near x 45 um, under the level-4 clock buffer
   `clkbuf_4_4__f_clk_regs`; why that rail is weak was not read.
