@@ -19,9 +19,9 @@ GDS). Both builds read alike; the first gave::
     no path through the east pins' nets misses: no repair
 
 On E8's database the three slacks read 84.4, 65.7 and 34.2 ps, and the route again ended with 0
-violations after the same passes (195, 195, 195, 10, 0). The whole chain took 42 minutes alone
-and 50 beside the base revision's sign-off run. The final database has the base's 42,069 cells and 7,219.3 um2;
-the floorplan check reads 51.6% of the trimmed L (36,083 um2) and 52.3% of its core, as
+violations after the same passes (195, 195, 195, 10, 0). The whole chain took 42 minutes alone and
+50 beside the base revision's sign-off run. The final database has the base's 42,069 cells and
+7,219.3 um2; the floorplan check reads 51.6% of the trimmed L (36,083 um2) and 52.3% of its core, as
 doc/plan.rst derives (about 51.7% of the core expected).
 
 Sign-off runs
@@ -52,12 +52,13 @@ S12 failed ``frozen`` on one item: ``frozen.except names that match no change: F
 configuration had listed the fill as changed, but the final stage places the trimmed revision's
 fill exactly as the base's, so the pattern was taken out. Every other check of S12 passed.
 
-In S14 and S15, and again in S18 and S19, every check passed, 28 on ``fle`` and 29 on
-``fle_trim`` (``frozen`` counts only there), with ``antenna`` (the kit has no antenna rules), ``rebuilt``, ``levels`` and ``faults``
-not applicable; the own checks (scan flush, reset four-state run, SLVT share, clock report at SS
-and FF, floorplan) passed on both final databases, and ``make signoff`` exited 0. The release
-runs passed 29 and 30 checks (``record`` counts in a release run). The table gives S18 and S19;
-S14 and S15 read the same but for hold (+7.0 ps at FF, before the SRAM clock swaps of run E8).
+In S14 and S15, and again in S18 and S19, every check passed, 28 on ``fle`` and 29 on ``fle_trim``
+(``frozen`` counts only there), with ``antenna`` (the kit has no antenna rules), ``rebuilt``,
+``levels`` and ``faults`` not applicable; the own checks (scan flush, reset four-state run, SLVT
+share, clock report at SS and FF, floorplan) passed on both final databases, and ``make signoff``
+exited 0. The release runs passed 29 and 30 checks (``record`` counts in a release run). The table
+gives S18 and S19; S14 and S15 read the same but for hold (+7.0 ps at FF, before the SRAM clock
+swaps of run E8).
 
 =====================================  ==============  ==============
 Figure                                 fle (S18)       fle_trim (S19)
@@ -89,7 +90,8 @@ Views (V2)
 ----------
 
 ``make views`` for each revision (five OpenROAD sessions each: SS, TT, FF, then shift and func),
-about 5 minutes a revision, inside S18 and S19's ``make signoff``. Arcs at the smallest load and slew of each table, in ps:
+about 5 minutes a revision, inside S18 and S19's ``make signoff``. Arcs at the smallest load and
+slew of each table, in ps:
 
 =================================  =======  =======  =======  ===========
 Arc                                SS       TT       FF       trimmed SS
