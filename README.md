@@ -32,10 +32,11 @@ is an ECO on the base revision's final database (`make trim`, run X2): the strip
 east pins move 15.42 um west and their nets are routed again; no path came near a miss, so no
 cell was resized.
 
-`make signoff` ran on a build folder whose stages were current by their inputs' content, so it
-rebuilt only what had changed since the last runs (the port stage onwards and the trimmed
-revision); the stages from synthesis to the slew split were last built from empty in the runs
-named above, not in one pass from an empty folder. What stays open is listed under Open items.
+`make gds` and then `make signoff` ran on a build folder whose stages were current by their
+inputs' content, so they rebuilt only what had changed: the port stage onwards and the trimmed
+revision. The stages from synthesis to the slew split were built by make from committed files in
+the runs named above, each from the stage before it, and have not been rebuilt in one pass from an
+empty folder. What stays open is listed under Open items.
 
 ## Targets and results
 
@@ -131,8 +132,10 @@ build/ and is rebuilt only when the content of its inputs changes.
 - DRT-1231 (pins of untouched nets near changed cells without access points): its cause is not
   known; the second round stripped 17,065 nets around its changed cells and routed clean.
 - The trimmed revision's repair times on the flow SDC read before the parasitics, like the base
-  stages before E7; no path through the east nets came near a miss (worst 84.6 ps setup at SS),
+  stages before E7; no path through the east nets came near a miss (worst 84.4 ps setup at SS),
   so it repaired nothing (run X2).
+- The own clock report prints each SRAM's lead but does not hold it to the specification's 30 to
+  70 ps band; the band was read from it and from the final stage's report by hand (runs E8, S18).
 - `make signoff` has not run from an empty build folder since the ECO stages were added; each
   stage was built by make from committed files, in the runs above.
 - IR drop with the chip's real supply points (sign-off feeds the grid over all its top straps).
