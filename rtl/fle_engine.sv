@@ -251,7 +251,8 @@ module fle_engine #(
 
   assign command_start = slot_start
                        && ((command_state == COMMAND_PASS)
-                        || (command_state == COMMAND_DELETE_STEP && !filter_step_match));
+                        || (command_state == COMMAND_DELETE_STEP && !filter_step_match
+                            && notify_available));
 
   // PASS START
   // Priority after the sweep: command, moves while the queue is over half
@@ -721,9 +722,10 @@ module fle_engine #(
 
   // SOFTWARE COMMANDS
   // A delete checks the filter one cycle before its pass would start, so no
-  // pass for the same key can start in between.
+  // pass for the same key can start in between. Its pass waits for a notify
+  // slot at the start edge, ahead of new inserts and moves.
   assign filter_step_valid = slot_step && !sweep_busy
-                          && ((command_state == COMMAND_DELETE_FILTER && notify_available)
+                          && ((command_state == COMMAND_DELETE_FILTER)
                            || (command_state == COMMAND_WAIT_CHECK && commit_valid
                                && commit_command && commit_check_absent));
   assign filter_step_delete = command_state == COMMAND_DELETE_FILTER;
@@ -767,9 +769,9 @@ module fle_engine #(
         end
 
         COMMAND_DELETE_STEP: begin
-          if (!filter_step_match) begin
+          if (command_start) begin
             command_state <= COMMAND_WAIT_COMMIT;
-          end else if (!filter_step_started) begin
+          end else if (filter_step_match && !filter_step_started) begin
             cmd_status <= STATUS_DONE;
             command_state <= COMMAND_IDLE;
           end else begin
