@@ -312,8 +312,10 @@ DELETED    3         a software delete removes an entry from a way, stash or que
   credit is registered at the port and counted at the next edge, so a word follows it by at least
   three cycles.
 * ``ntf_credit`` while the core is in reset is ignored.
+* A word pushed at commit edge c is on ``ntf_valid`` in cycle c+2 at the earliest.
 * The notify FIFO holds 8 words, and every pass that may notify reserves a slot before it starts.
-  A software delete or insert therefore waits, busy, while the FIFO is full and no credit comes.
+  A delete that runs a pass, and an insert that claims a filter entry, therefore wait, busy, while
+  the FIFO is full and no credit comes.
 
 Example with two words queued, no credit held and ``ntf_data`` last at 0x01000004:
 
@@ -334,8 +336,8 @@ AXI4-Lite
 The slave keeps one outstanding write and one outstanding read.
 
 * AW and W may come in either order or together. The write is carried out when both have been
-  accepted, and AWREADY and WREADY stay low from then until its B handshake.
-* ARREADY stays low from an accepted AR until its R handshake.
+  accepted, and AWREADY and WREADY stay low from then through the cycle of its B handshake.
+* ARREADY stays low from an accepted AR through the cycle of its R handshake.
 * B and R follow acceptance within 8 ``axi_clk`` cycles. For a write this counts from the later of
   AW and W.
 * An unmapped address answers SLVERR, and a read of it returns 0. An address whose bits 1:0 are
@@ -556,7 +558,8 @@ entry, so LOOKUPS less HITS, MISS_REPEAT and MISS_FULL counts the claims.
 STATUS[1] is RESULT.busy. RESULT.busy is 1 from the cycle in which the core takes a command, which
 is before the command's B response, until the core's result. RESULT.status is the core's last
 result and has a meaning only while busy is 0. After a core reset it reads ABORTED if the core had
-a command in progress and 0 otherwise. An AXI reset leaves RESULT alone.
+a command in progress and 0 otherwise. An AXI reset changes only an ABORTED status (AXI reset
+alone).
 
 Commands
 --------
@@ -569,33 +572,50 @@ Software writes KEY0 to KEY3, FLOW_ID or LOCATION, then COMMAND, and polls RESUL
   If the core enters reset first, B is SLVERR and the command is not carried out.
 * A command uses the KEY, FLOW_ID and LOCATION values held when its COMMAND write was accepted.
   Later writes to them, and an AXI reset, do not change a command in progress.
+* The core takes a COMMAND write at the fourth core edge after the AXI edge at which the later of
+  AW and W is accepted, and RESULT.busy reads 1 from then. A COMMAND write whose B is not yet
+  presented when the AXI side sees a core reset answers SLVERR, and RESULT then reads ABORTED if
+  the core had taken it.
 * A command taken during the clear sweep waits, busy, until the sweep ends.
+* A table read or an insert's check pass starts in the first slot chosen after the take. A delete
+  takes its filter step at the first edge r-4 after the take, and its pass, when it needs one,
+  starts at edge r-3 of the first slot from then with a notify slot free.
+* A table read, and a delete that runs a pass, end at the pass's commit edge (r+6), where busy
+  falls and RESULT and WORD0 to WORD3 change.
+* Every insert first runs a check pass, which looks for the key in the ways, the stash and the
+  queue and writes nothing. A key found there completes as PRESENT, with the filter full or not.
+  Otherwise the insert reaches the filter at the odd edge 7 edges after the check pass starts, and
+  the filter rows of the table below apply in the order given.
 
 ============  ==================================================================  =============
 Command       Outcome                                                             Status
 ============  ==================================================================  =============
+insert        the key is in a way, the stash or the queue (check pass): no        PRESENT
+              change
 insert        the key is pending and its pass has not started: the entry is       DONE at its
               taken over with the software flow ID                                commit
 insert        the key is pending and its pass has started: no change, waits for   PRESENT
               the commit
-insert        no pending entry and the filter full                                RETRY at once
-insert        the key is in a way, the stash or the queue: no change              PRESENT
+insert        no pending entry and the filter full                                RETRY on
+                                                                                  reaching the
+                                                                                  filter
 insert        otherwise a filter entry is claimed, and the entry commits with     DONE at its
               the software flow ID and notifies LEARNED                           commit
-delete        the key is pending and its pass has not started: the entry leaves   DONE at once
-              the filter, no notify, no counter
+delete        the key is pending and its pass has not started: the entry leaves   DONE at the
+              the filter at the delete's filter step, no pass, no notify, no      filter step
+              counter
 delete        the key is pending and its pass has started: waits for the commit,  DONE
               then deletes it, notifying LEARNED and then DELETED
 delete        the key is in a way, the stash or the queue: removed, notify        DONE
               DELETED, counted in DELETED
 delete        otherwise                                                           NOT_FOUND
 table read    WORD0 to WORD3 get the stored word of bucket LOCATION[8:0] of way   DONE
-              LOCATION[13:12], valid or not
+              LOCATION[13:12], valid or not; a deleted bucket returns its key
+              with valid, age and flow ID 0
 ============  ==================================================================  =============
 
-The rows for insert are checked in the order given, so an insert of a key that is already in the
-table completes as RETRY when the filter is full. The engine does not check a software flow ID
-against the IDs in use. Keeping them apart from the counter block's pool is software's job.
+The engine does not check a software flow ID against the IDs in use. Keeping them apart from the
+counter block's pool is software's job.
 
 ============  ======  ==============================================================
 Status        Code    Meaning
@@ -653,6 +673,7 @@ AXI reset alone
 
 * Every AXI output is 0 while the AXI interface is in reset, and responses owed are dropped.
 * KEY0 to KEY3, FLOW_ID, LOCATION and EPOCH read 0 afterwards, and new entries take age 0.
+* RESULT.status ABORTED reads 0 afterwards. Any other status stays as it is.
 * A command that the core had taken completes in full, with its notify and counters, and no B
   response. A COMMAND write that the core had not yet taken is either carried out in full or not
   at all, and both outcomes are allowed.
@@ -681,8 +702,8 @@ A new key K that commits at edge c:
 
 * A lookup with s+2 < c misses and reaches the filter at s+2, while K is still pending, so it is
   counted in MISS_REPEAT.
-* A lookup with s = c-1 misses and reaches the filter at c+1, after K has left it. It claims a
-  new entry, whose pass finds K present and ends with no write, no notify and no ID used.
+* A lookup with s = c-1 misses and reaches the filter at c+1. K's leaving entry still matches it
+  in that cycle, so it is counted in MISS_REPEAT.
 * A lookup with s > c hits.
 
 Miss and software insert of one key in adjacent cycles
@@ -708,9 +729,11 @@ match on a pending entry takes precedence over a full filter.
 Delete of a pending key
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Before its pass starts, the entry leaves the filter and the delete completes DONE at once, with no
-notify and no ID used. After its pass has started, the delete waits for the commit and then
-deletes the new entry, so LEARNED and DELETED notifies follow each other for that flow ID.
+The delete looks at the filter at edge r-4. An entry of its key whose pass has not started leaves
+the filter there, and the delete completes DONE with no pass, no notify and no ID used. During the
+clear sweep the delete waits for the sweep to end. After the entry's pass has started, the delete
+waits for the commit and then deletes the new entry, so LEARNED and DELETED notifies follow each
+other for that flow ID.
 
 Delete and a pass in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -263,9 +263,11 @@ in the cycle after the delete is taken.
 Decisions for the specification
 -------------------------------
 
-- A delete that finds its key pending in the filter and not started marks the entry at the
-  delete's own start, so no insert pass starts on it, and removes it at its commit. The rule
-  "pending, pass not started" is judged when the delete pass starts.
+- A delete that finds its key pending in the filter and not started removes the entry at its
+  filter step, at edge r-4, and completes with no pass ("Zaragoza-FLE ports and registers",
+  Delete of a pending key). The pipeline model takes the entry at the delete's start instead and
+  removes it at the delete's commit. In both, no insert pass starts on an entry that the delete
+  has looked at.
 - A queue entry whose move is in flight can be picked again, because nothing marks it. The
   allocation tag cancels the second pass. A busy mark in the RTL is allowed and saves the pass.
 - The queue and stash are compared at the decision, not at the read, because they are registers

@@ -73,7 +73,8 @@ Bits       Field
 =========  ==================================================================================
 
 Only the valid bit marks a bucket as used, because the all-zero key is a legal key. The clear
-sweep and a delete write an all-zero word.
+sweep writes an all-zero word. A delete writes valid, age and flow ID as 0 and keeps the key in
+bits 103:0, so a table read of that bucket returns the deleted key with the valid bit clear.
 
 A key is in exactly one place at any clock edge: a table bucket, a stash entry or a queue entry.
 A pending key is in none of them, so a lookup of it misses.
@@ -108,12 +109,13 @@ which the core acts, as defined in "Zaragoza-FLE ports and registers".
 * Odd edges are maintenance slots. Edges 4k+1 are read slots and edges 4k+3 are write slots, so
   one maintenance pass starts every four cycles.
 
-A pass is a step of the clear sweep, a software delete or table read, a move, a new insert (from a
-lookup miss or a software insert) or a stash retry.
+A pass is a step of the clear sweep, a software delete or table read, a software insert's check
+pass, a move, a new insert (from a lookup miss or a software insert) or a stash retry.
 
 After every core reset the clear sweep writes an all-zero word at one address of all eight SRAMs
 in each maintenance slot, read and write slots alike. It writes the 256 addresses in 256 slots
-and ends 512 cycles after the release. While it runs, a lookup treats every bucket that the sweep
+and ends 512 cycles after the release. The first other pass is chosen at edge 514 and reads at
+edge 517. While it runs, a lookup treats every bucket that the sweep
 has not yet written as empty, and no other pass starts. Every lookup during the sweep therefore
 misses, and its key waits in the filter.
 
@@ -180,10 +182,10 @@ Pass                            Reserved when it starts
 new insert from a lookup miss   a free ID, a queue entry and a notify slot
 new insert from software        a queue entry and a notify slot
 move at count 1 to 7            nothing beyond its own queue entry, which its victim takes
-move at count 8                 a notify slot, and a stash entry if one is free
+move at count 8                 a stash entry if one is free, otherwise a notify slot
 stash retry                     nothing
 software delete                 a notify slot
-table read, sweep step          nothing
+table read, check pass, sweep   nothing
 ==============================  ===============================================================
 
 Reserved IDs never exceed the IDs held in the free-ID FIFO, and reserved notify slots never exceed
@@ -199,15 +201,15 @@ The decision takes the first of these that applies:
 #. The key of a new insert is already in a way, the stash or the queue. Nothing is written, the
    filter entry leaves and every reservation is released. A software insert completes as PRESENT.
 #. A candidate bucket is empty. The entry is written into the empty bucket of the lowest way.
-#. The entry is a move at count 8. It parks in the reserved stash entry and is counted in
-   STASHED, or without one it is dropped, notified as DROPPED and counted in FAILED.
+#. The entry is a move at count 8. It parks in the reserved stash entry, the lowest free one at
+   its decision, and is counted in STASHED, or without one it is dropped, notified as DROPPED and counted in FAILED.
 #. Otherwise the entry is written over the victim, and the victim enters the queue with the
    entry's move count plus one. A new insert has count 0, so a chain displaces at most eight
    victims.
 
 A stash retry takes only the second rule and otherwise leaves its entry in the stash. A delete
-finds the key in a way, the stash or the queue, writes an all-zero word into its bucket or frees
-its entry, and notifies DELETED with the deleted flow ID. A table read returns the stored word of
+finds the key in a way, the stash or the queue, clears valid, age and flow ID of its bucket or
+frees its entry, and notifies DELETED with the deleted flow ID. A table read returns the stored word of
 one bucket.
 
 Every commit of a new entry, from a lookup miss or from software, notifies LEARNED with its flow
@@ -216,11 +218,13 @@ ID, and its age is the EPOCH value that the core holds at the commit edge.
 Victim choice
 ~~~~~~~~~~~~~
 
-The victim way is chosen when the pass starts, before its read. A 2-bit counter is 0 after a core
-reset and advances by one after the start of every pass that may displace (new inserts and moves
-at count 1 to 7). A new insert takes the counter's value as its victim way. A move of an entry
-that was displaced from way s takes the counter's value, or that value plus one modulo 4 when the
-value equals s.
+The victim way is chosen when the pass starts, before its read. Two counters are 0 after a core
+reset, and both advance at the start of every pass after the sweep, table reads, deletes, check
+passes and stash retries included. A new insert takes the value of the 2-bit counter as its victim
+way. A move of an entry that was displaced from way s takes way (s + 1 + m) mod 4, where m is the
+counter modulo 3, so it never goes back to way s. For example, after a core reset four new inserts
+fill the four candidate buckets of key K and two table reads follow. A new insert of K then takes
+way 2.
 
 Allocation tags
 ~~~~~~~~~~~~~~~
@@ -238,7 +242,7 @@ The pass that reads at read slot r is chosen at edge r-3. The first eligible pas
 starts:
 
 #. the clear sweep
-#. a software delete or table read
+#. a software delete, a table read or a software insert's check pass
 #. a move, while the queue holds more than ``RECIRC_DEPTH``/2 entries
 #. a new insert, from the oldest filter entry whose reservations can be met
 #. a move, from the oldest queue entry whose reservations can be met
@@ -268,7 +272,7 @@ Queue room
 A new insert is the only pass that adds a queue entry, for its victim. It starts only while the
 free entries outnumber those reserved by new inserts in flight, and it reserves one. A move at
 count 1 to 7 hands its own entry to its victim at its commit edge, and every other move frees its
-entry. Held and reserved entries together therefore never exceed ``RECIRC_DEPTH``, in any order of
+entry. A victim that takes its mover's entry counts as the youngest entry for rule 5. Held and reserved entries together therefore never exceed ``RECIRC_DEPTH``, in any order of
 passes, so the queue cannot overflow and no victim is lost. At most two earlier passes are in
 flight when a pass starts, so at most two entries are reserved.
 
@@ -306,8 +310,8 @@ Arrival            Matches a pending entry              No match, room     No ma
 =================  ===================================  =================  ====================
 lookup miss        dropped, counted in MISS_REPEAT      claims an entry    dropped, counted in
                                                                            MISS_FULL
-software insert    pass not started: takes the entry    claims an entry    completes at once as
-                   over with its own flow ID. Pass                         RETRY
+software insert    pass not started: takes the entry    claims an entry    completes as RETRY
+                   over with its own flow ID. Pass
                    started: waits for the commit and
                    completes as PRESENT
 software delete    pass not started: removes the        runs a delete      runs a delete pass
@@ -327,8 +331,10 @@ Every arrival writes its key into the first free entry whether it claims it or n
 enable then depends only on registered state, not on the compare, and the entry's clock gate
 meets timing. An unclaimed write lands in an empty entry and changes nothing.
 
-A software insert's presence check is made by its pass. A software insert of a key that is
-already in the table therefore completes as RETRY, not PRESENT, when the filter is full.
+A software insert reaches the filter only after its check pass has looked for the key in the
+ways, the stash and the queue and found it nowhere, at the odd edge 7 edges after the check pass
+starts. The check pass writes nothing. A software insert of a stored key therefore completes as
+PRESENT, whether the filter is full or not.
 
 Credit links
 ------------
