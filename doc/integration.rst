@@ -61,7 +61,37 @@ folder. On the final databases of release 1.0 they took about 5 minutes a revisi
   every layer. Its ``SIZE`` is still the bounding box, and a placer that takes the box as the
   block's footprint must be allowed to place the header delay buffer inside it.
 * The SRAMs have no layout in the kit. The GDS holds them as empty ``fakeram_256x128`` cells, and
-  the chip's stream must supply their layout.
+  the chip's stream must supply their layout, and the SRAM must meet the timing below.
+
+SRAM timing
+-----------
+
+The kit's ``fakeram_256x128`` has one typical view (0.7 V, 25 C) with a fixed clock to output of
+218 ps and 50 ps of setup and hold on every input. We time it at SS and FF with its delays derated
+by 1.10 late and 0.90 early, and its setup and hold unscaled. The 10% is the allowance that the
+specification's timing budget sets for the missing corner views. It rests on no data, because the
+kit has no corner view of this SRAM, and the kit's own cells spread wider (the RVT BUFx4's first
+table entry is x1.41 at SS and x0.76 at FF against TT). Every figure below is therefore an estimate,
+and a real macro must be checked against it.
+
+The block of release 1.0 was closed against these values. Margins are the least slacks over the
+eight SRAMs on the final database of run E8 (the database of runs S18 and S19), with the ``func``
+SDC read after the SPEF.
+
+====================  =========  ========  ========  ===============================================
+SRAM figure           Typical    At SS     At FF     Least margin (release 1.0)
+====================  =========  ========  ========  ===============================================
+clock to output       218 ps     239.8 ps  196.2 ps  read setup +62.0 ps at SS (tile 0 bank 0); hold
+                                                     from the outputs at FF not measured
+input setup           50 ps      50 ps     50 ps     +126.8 ps at SS (tile 3 bank 0)
+input hold            50 ps      50 ps     50 ps     +79.9 ps at SS and +3.5 ps at FF (tile 3 bank 0)
+====================  =========  ========  ========  ===============================================
+
+A real SRAM therefore fits the base revision if, as the chip times it with its own derates, its
+clock to output at SS is at most 301.8 ps, its input setup at SS at most 176.8 ps and its input
+hold at FF at most 53.5 ps, with its clock pin's arrival as the block gives it. A clock to output that spread like the kit's cells (about 307 ps at
+SS) would miss the read setup by about 5 ps. The trimmed revision keeps the base's SRAM
+placement and clock buffers, and its least input hold at FF is +3.4 ps (run S19).
 
 Clocks
 ------

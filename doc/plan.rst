@@ -620,7 +620,8 @@ Timing budgets
 --------------
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV derates, 10% on the SRAMs, which have only a
-typical view. Hold is timed at SS and FF with 8 ps of uncertainty. At most 28% of the cells may be
+typical view. The 10% is an allowance for the missing SS and FF views and rests on no corner data
+("Integration notes", SRAM timing). Hold is timed at SS and FF with 8 ps of uncertainty. At most 28% of the cells may be
 SLVT. Figures that rest on the SRAM's typical view (such as
 its 240 ps clock to output) are estimates.
 

@@ -72,12 +72,19 @@ figures, which stand until 1.1 is signed off.
 ## Targets and results
 
 Figures come from runs S18 (base) and S19 (trimmed), `make signoff` on commit fc41a4c (RTL
-39988d0), unless the source says otherwise. Every row that is not met says so.
+39988d0), unless the source says otherwise. Every row that is not met says so. Figures that rest
+on the SRAM's typical view are estimates: the kit's `fakeram_256x128` has one typical view, which
+we time at SS and FF with its delays derated by 10%, the allowance of the specification's timing
+budget for the missing corner views, which rests on no corner data (the kit's own cells spread
+x1.41 at SS and x0.76 at FF). They are the SRAM read and input setup at SS and the SRAM input
+hold at FF. doc/integration.rst (SRAM timing) gives the SRAM timing that the block was closed
+against and the margin left on each figure.
 
 | Target (specification) | Limit | Base | Trimmed | Source |
 |---|---|---|---|---|
-| Core clock | 1.2 GHz, 833 ps, setup at SS with OCV | +9.7 ps at SS (met) | +9.5 ps at SS (met) | runs S18, S19 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +3.5 ps at FF, an SRAM input of tile 3 (met) | +3.4 ps at FF, the same SRAM input (met) | runs S18, S19 |
+| Core clock | 1.2 GHz, 833 ps, setup at SS with OCV | +9.7 ps at SS, a register path (met) | +9.5 ps at SS (met) | runs S18, S19 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +3.5 ps at FF, an SRAM input of tile 3 (met, an estimate) | +3.4 ps at FF, the same SRAM input (met, an estimate) | runs S18, S19 |
+| SRAM read and input timing (estimates) | setup at SS and hold at FF on the SRAM's typical view, delays derated 10% | read setup +62.0 ps and input setup +126.8 ps at SS, input hold +3.5 ps at FF (met on the typical view; estimates) | input hold +3.4 ps at FF (met on the typical view; an estimate) | run E8, runs S18, S19, doc/integration.rst |
 | Port registers near their clock's mean | 41.7 ps in sign-off, 30 ps in the plan | sign-off: `clk` 29.9 ps at SS, 24.2 at TT, 20.9 at FF, 0 of 204 over; own report: `clk` 14.0 ps, `axi_clk` 29.6 ps at SS (met) | sign-off: `clk` 29.9 ps at SS, 24.3 at TT, 20.9 at FF, 0 of 204 over; own report: `clk` 13.8 ps, `axi_clk` 29.6 ps at SS (met) | runs S18, S19, own clock report |
 | Clock-pin slew | 60 ps at TT | 48.1 ps (met) | 48.1 ps (met) | runs S18, S19 |
 | Data slew and capacitance | Liberty and SDC (320 ps) | met | met | runs S18, S19 |
