@@ -180,9 +180,10 @@ two more cases.
 After RTL freeze
 ----------------
 
-Two findings came after the RTL freeze. Run Q1 drove at the ports a corner that run M1 had found in
-the frozen RTL; the RTL stays as it is, and the specification now states the order that it
-implements. The outline was sized again from the frozen RTL's routed area.
+Three findings came after the RTL freeze. Run Q1 drove at the ports a corner that run M1 had found
+in the frozen RTL; the RTL stays as it is, and the specification now states the order that it
+implements. The outline was sized again from the frozen RTL's routed area. A delete that could wait
+without bound under a legal load was mended in the RTL (commit d1deb4c).
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,15 @@ implements. The outline was sized again from the frozen RTL's routed area.
        utilization), with the outline's numbers in one file of the flow.
      - floorplan check (utilization of the L) and the sign-off goal on ``die_area_um2``: 49.6%
        of the base L and 51.6% of the trimmed L, goals met (runs S18, S19)
+   * - F3
+     - The notify FIFO is full and misses of new keys wait in the filter with their IDs. A delete
+       took its filter step at edge r-4 only with a notify slot free, and a new insert judged the
+       slot at edge r-3, so a slot freed by a word leaving at edge r-4 went to the new insert.
+       With credits returning in that phase only, a delete of a stored key, and one of a pending
+       key that needs no slot, waited over 1,800 cycles and would wait as long as the misses went
+       on.
+     - serious
+     - The delete takes its filter step at every slot and starts its pass at edge r-3 only with a
+       slot free there, ahead of new inserts and moves (specification, Priority of the
+       maintenance slot).
+     - ``+test=delete_notify``

@@ -56,6 +56,14 @@ for it.
 From here on an RTL change needs a reason from a report, a review finding or a failing test, and
 names it in its commit.
 
+One such change followed, in commit d1deb4c. A software delete that waited for a notify slot
+took its filter step at edge r-4 only with a slot free, while a new insert judged the slot at edge
+r-3, so every slot freed at edge r-4 went to the new insert. Under a steady, legal load that frees
+every slot in that phase, a delete waited without bound, and so did a delete of a pending,
+unstarted key, which needs no slot. The delete now takes its step at every slot and starts its
+pass at edge r-3 when a slot is free there (Priority of the maintenance slot). ``+test=delete_notify``
+fails on 39988d0 and passes on d1deb4c. Release 1.0 is built from 39988d0.
+
 Table and word
 --------------
 
@@ -251,6 +259,10 @@ starts:
 A software entry needs no free ID, so it starts ahead of older misses that wait for one. Without
 this a software insert could wait behind misses for an ID that only a delete would free. A slot
 with nothing eligible stays idle.
+
+A software delete takes its filter step at edge r-4 of every slot until it ends (Pending-key
+filter). When it needs a pass, the pass starts at edge r-3 only with a notify slot free there, so a
+waiting delete takes the first slot freed, at whatever edge, ahead of new inserts and moves.
 
 The filter and the queue register their choice of entry at edge r-4, the read slot before. A
 filter or queue entry is therefore eligible for read slot r only if it was eligible before edge
