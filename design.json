@@ -66,7 +66,8 @@
       "+test=resets_both +seed=7",
       "+test=races +seed=13",
       "+test=collisions +seed=12",
-      "+test=queue_half_full +seed=8"
+      "+test=queue_half_full +seed=8",
+      "+test=delete_notify +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

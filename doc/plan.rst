@@ -885,6 +885,10 @@ Run                               Purpose
 ``+test=queue_half_full``         single notify credits into a full notify FIFO with the stash
                                   full and the queue over half full, in each cycle of the read
                                   slot, until the queue is full
+``+test=delete_notify``           software deletes that wait for a notify slot: one credit into
+                                  a full notify FIFO in each cycle of the read slot, and deletes
+                                  of a stored and of a pending key under steady misses with one
+                                  credit every four cycles, in each phase
 ================================  ================================================================
 
 Two Murphi models check the protocol parts at the smallest size at which requests collide. The

@@ -163,8 +163,12 @@ module fle_tb;
   string test_name;
   longint watchdog_limit = 200000;
 
+  bit failed = 0;
+
+  // The caller runs on until its next wait, so the final lines check failed.
   task automatic fail(input string reason);
     $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, reason);
+    failed = 1;
     $finish;
   endtask
 
@@ -358,7 +362,9 @@ module fle_tb;
 
   // LINK MONITORS
   int notifies_seen = 0;
+  logic [31:0] notify_words[$];             // every word judged, in order
   longint notify_cycle = 0;
+  int credit_phases[4];                     // notify credits by core cycle modulo 4
   int reset_credits = 0;
   longint previous_credit = 0;
   logic [31:0] last_notify = '0;
@@ -379,6 +385,7 @@ module fle_tb;
       if (verbose)
         $display("cycle %0d: notify %s %h", cycle, event_name(ntf_data[25:24]), ntf_data[19:0]);
       check(model.notify(ntf_data, cycle));
+      notify_words.push_back(ntf_data);
       notifies_seen++;
       notify_cycle = cycle;
     end
@@ -407,6 +414,10 @@ module fle_tb;
     if (axi_down(cycle))
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
         fail("AXI handshake signal high while the AXI interface is in reset");
+
+    // A credit seen here was driven a cycle ago and sampled at this cycle's rising edge.
+    if (ntf_credit && core_phase(cycle) == PHASE_UP)
+      credit_phases[(cycle - core_rise - 3) % 4]++;
 
     if (cycle % 64 == 0)
       check(model.overdue(cycle));
@@ -743,6 +754,45 @@ module fle_tb;
 
   // COMMAND TRAFFIC
   bit commands_on = 0;
+
+  // NEW-KEY STREAM
+  // One lookup every two cycles, each of a key never seen before, except that the next stream_repeats lookups are
+  // of stream_key.
+  bit stream_on = 0;
+  logic [103:0] stream_key = '0;
+  int stream_repeats = 0;
+
+  always begin
+    step();
+    if (stream_on && send_queue.size() == 0) begin
+      if (stream_repeats > 0) begin
+        void'(send(stream_key));
+        stream_repeats--;
+      end else begin
+        void'(send(random_key()));
+      end
+      step();
+    end
+  end
+
+  // PACED NOTIFY CREDITS
+  // With credit_phase at 0 to 3 the counter block grants notify credits only in core cycles 4k+credit_phase. The
+  // hold is set 10 ps after the falling edge, before the counter block samples it at the next one.
+  localparam int CREDITS_HELD = -2;
+  localparam int CREDITS_FREE = -1;
+
+  int credit_phase = -1;
+
+  always begin
+    @(negedge clk);
+    #0.01;
+    if (credit_phase >= 0)
+      notify_hold = (cycle - core_rise - 1) % 4 != credit_phase;
+  end
+
+  // A delete is rule 2 and takes the first notify slot freed. The command's B (16 cycles), the slot (8), the pass (9)
+  // and two RESULT reads (40) come to about 75 cycles, so 200 leaves margin, and a delete that loses slots waits on.
+  localparam int DELETE_BOUND = 200;
 
   // TESTS
   class sequencer;
@@ -1981,6 +2031,324 @@ module fle_tb;
                counters[CNT_STASHED], counters[CNT_FAILED], counters[CNT_LEARNED]);
     endtask
 
+    // DELETES AND NOTIFY SLOTS
+    int missed_cases = 0;
+
+    // The stream and the credits change only through these two tasks. Verilator 5.046 dropped the first of two
+    // writes to one bench variable in a task when a loop with waits stood between them.
+    task automatic stream_lookups(input bit on);
+      stream_on = on;
+    endtask
+
+    task automatic notify_credits(input int mode);
+      credit_phase = mode < 0 ? -1 : mode;
+      notify_hold = mode != CREDITS_FREE;
+    endtask
+
+    // A case that fails is reported and the run goes on, so that one run shows every case.
+    task automatic miss_case(input string reason);
+      $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, reason);
+      missed_cases++;
+    endtask
+
+    // Polls RESULT until busy falls or the bound from start has passed.
+    task automatic poll_result(input longint start, input int bound, output int status, output bit done);
+      logic [31:0] word;
+      done = 0;
+      status = STATUS_NONE;
+      do begin
+        read_register(REG_RESULT, word);
+        if (!word[0]) begin
+          done = 1;
+          status = word[6:4];
+        end
+      end while (!done && cycle <= start + bound);
+    endtask
+
+    // One credit, in core cycle 4k+phase, with the counter block otherwise keeping every credit.
+    task automatic single_notify_credit(input int phase, output longint credit_cycle, output int word_index);
+      int seen;
+      int waited;
+      while ((cycle - core_rise - 1) % 4 != phase)
+        step();
+      seen = notifies_seen;
+      #0.01;
+      notify_credits(CREDITS_FREE);
+      step();
+      #0.01;
+      notify_credits(CREDITS_HELD);
+      credit_cycle = cycle - core_rise - 2;
+      waited = 0;
+      while (notifies_seen == seen) begin
+        step();
+        waited++;
+        if (waited > 20)
+          fail("no notify word after a single credit");
+      end
+      step(4);
+      if (notifies_seen != seen + 1)
+        fail("a single credit sent more than one notify word");
+      word_index = seen;
+    endtask
+
+    // Case 1: the notify FIFO holds 8 words, new inserts wait only for a notify slot and a delete of a stored key
+    // waits, busy. One credit frees one slot, which the delete must take, so its DELETED word is the eighth after
+    // the word that left.
+    task automatic credit_to_delete(input logic [103:0] key, input int phase, ref int waiting,
+                                    ref int word_slots[$], ref logic [19:0] word_ids[$]);
+      logic [31:0] word;
+      logic [19:0] flow_id;
+      longint credit_cycle;
+      longint start;
+      int word_index;
+      int status;
+      int credits;
+      bit done;
+      status_t engine;
+
+      flow_id = model.live_id(key);
+      write_key(key);
+      model.delete_start(key);
+      plain_misses = 0;
+      issue_command(OP_DELETE);
+      step(60);
+      read_register(REG_RESULT, word);
+      if (!word[0])
+        fail("delete completed with the notify FIFO full and no credit");
+
+      single_notify_credit(phase, credit_cycle, word_index);
+      start = credit_cycle + core_rise + 2;
+      word_slots.push_back(word_index + NOTIFY_FIFO_DEPTH);
+      word_ids.push_back(flow_id);
+      poll_result(start, DELETE_BOUND, status, done);
+      if (done) begin
+        $display("%s cycle %0d: case 1, credit in core cycle %0d (4k+%0d), delete done %0d cycles after it",
+                 test_name, cycle, credit_cycle, phase, cycle - start);
+      end else begin
+        miss_case($sformatf("case 1: delete still busy %0d cycles after a credit in core cycle %0d (4k+%0d)",
+                            DELETE_BOUND, credit_cycle, phase));
+
+        // Further credits in cycles 4k free slots that the delete can take.
+        credits = 0;
+        while (!done) begin
+          single_notify_credit(0, credit_cycle, word_index);
+          credits++;
+          if (credits > 4)
+            fail("delete still busy after five more credits");
+          poll_result(cycle, 40, status, done);
+        end
+        $display("%s cycle %0d: case 1, delete done after %0d more credits", test_name, cycle, credits);
+      end
+      if (status != STATUS_DONE)
+        fail($sformatf("delete of a stored key ended with status %0d", status));
+      check(model.delete_done(key, status, cycle));
+
+      read_status(engine);
+      if (engine.filter_count != waiting) begin
+        miss_case($sformatf("case 1: the filter went from %0d to %0d entries, so a new insert took a freed slot",
+                            waiting, engine.filter_count));
+        waiting = engine.filter_count;
+      end
+    endtask
+
+    // Misses stream in while the counter block keeps its credits, until the notify FIFO is full. Its words are the
+    // commits counted in LEARNED, FAILED and DELETED less the words sent. Credits then come in core cycles 4k+phase
+    // only, one every four cycles like the passes, so the FIFO stays full.
+    task automatic fill_notify_fifo(input int phase);
+      status_t engine;
+      int held;
+      int polls;
+
+      notify_credits(CREDITS_HELD);
+      stream_lookups(1);
+      polls = 0;
+      do begin
+        step(32);
+        read_counters();
+        held = counters[CNT_LEARNED] + counters[CNT_FAILED] + counters[CNT_DELETED] - notifies_seen;
+        polls++;
+        if (held > NOTIFY_FIFO_DEPTH || polls > 10)
+          fail($sformatf("notify FIFO holds %0d words with credits held", held));
+      end while (held != NOTIFY_FIFO_DEPTH);
+      notify_credits(phase);
+      step(200);
+
+      // An entry stands free for a few cycles after each commit.
+      polls = 0;
+      do begin
+        read_status(engine);
+        polls++;
+        if (polls > 8)
+          fail($sformatf("steady misses leave %0d filter entries, the filter holds %0d", engine.filter_count,
+                         FILTER_DEPTH));
+      end while (engine.filter_count != FILTER_DEPTH);
+    endtask
+
+    // A delete in steady traffic that must end within the bound. If it does not, the misses stop so that it can
+    // finish, and the stream starts again with the notify FIFO full.
+    task automatic timed_delete(input logic [103:0] key, input string what, input int phase, output string took);
+      longint start;
+      int status;
+      bit done;
+
+      model.delete_start(key);
+      plain_misses = 0;
+      start = cycle;
+      issue_command(OP_DELETE);
+      poll_result(start, DELETE_BOUND, status, done);
+      if (done) begin
+        took = $sformatf("%0d cycles", cycle - start);
+      end else begin
+        miss_case($sformatf("case 2: delete of %s still busy %0d cycles after its command, credits in 4k+%0d", what,
+                            DELETE_BOUND, phase));
+        start = cycle;
+        stream_lookups(0);
+        wait_result(status);
+        took = $sformatf("over %0d cycles, done %0d cycles after the misses stopped", DELETE_BOUND, cycle - start);
+        fill_notify_fifo(phase);
+      end
+      if (status != STATUS_DONE)
+        fail($sformatf("delete of %s ended with status %0d", what, status));
+      check(model.delete_done(key, status, cycle));
+    endtask
+
+    // Case 2: new keys every two cycles and one notify credit every four cycles, in core cycles 4k+phase. A delete of
+    // a stored key, and then of a pending key whose pass has not started, must each end within the bound.
+    task automatic deletes_in_traffic(input logic [103:0] stored, input int phase, ref int deletes);
+      logic [103:0] pending;
+      string stored_took;
+      string pending_took;
+
+      fill_notify_fifo(phase);
+      foreach (credit_phases[i])
+        credit_phases[i] = 0;
+
+      // STORED KEY
+      write_key(stored);
+      timed_delete(stored, "a stored key", phase, stored_took);
+      deletes++;
+
+      // PENDING KEY
+      // Eight lookups in a row of one new key, with an entry freed every four cycles, make it the youngest entry of
+      // the filter, a dozen entries or more behind the oldest, so its pass cannot start before the delete arrives.
+      pending = random_key();
+      write_key(pending);
+      stream_key = pending;
+      stream_repeats = 8;
+      while (stream_repeats > 0)
+        step();
+      timed_delete(pending, "a pending key", phase, pending_took);
+
+      foreach (credit_phases[i])
+        if (i != phase && credit_phases[i] != 0)
+          fail($sformatf("%0d notify credits in core cycles 4k+%0d, paced to 4k+%0d", credit_phases[i], i, phase));
+      $display("%s cycle %0d: case 2, credits in 4k+%0d, stored key deleted in %s, pending key in %s", test_name, cycle,
+               phase, stored_took, pending_took);
+
+      // The delete of a pending key sends no notify, so only the stored keys count.
+      stream_lookups(0);
+      notify_credits(CREDITS_FREE);
+      settle();
+      read_counters();
+      if (counters[CNT_DELETED] != deletes) begin
+        miss_case($sformatf("case 2: DELETED %0d with %0d stored keys deleted, so a pending key's delete ran a pass",
+                            counters[CNT_DELETED], deletes));
+        deletes = counters[CNT_DELETED];
+      end
+      check_counters();
+    endtask
+
+    task automatic test_delete_notify();
+      logic [103:0] stored[$];
+      logic [103:0] spare[$];
+      logic [103:0] filler[$];
+      logic [103:0] waiting_keys[$];
+      int word_slots[$];
+      logic [19:0] word_ids[$];
+      int spent;
+      int waiting;
+      int places;
+      int deletes;
+      status_t engine;
+
+      watchdog_limit = 60000;
+      notify_depth = 8;
+      power_on();
+      wait_sweep();
+
+      // STORED KEYS
+      section("stored keys");
+      for (int i = 0; i < 8; i++)
+        stored.push_back(random_key());
+      learn_keys(stored, 3000);
+      settle();
+      foreach (stored[i]) begin
+        locate(stored[i], places);
+        if (places != 1)
+          fail($sformatf("stored key %h stands in %0d ways", stored[i], places));
+      end
+
+      // NOTIFY FIFO FULL
+      // The engine spends its credits on spare flows, and eight more flows fill the FIFO. Six keys then wait in the
+      // filter with free IDs held, short only of a notify slot.
+      section("notify fifo full");
+      notify_credits(CREDITS_HELD);
+      step(notify_drain + 10);
+      spent = notify_depth - notify_held - notify_owed;
+      for (int i = 0; i < spent; i++)
+        spare.push_back(random_key());
+      learn_keys(spare, 3000);
+      step(notify_drain + 10);
+      if (notify_held + notify_owed != notify_depth)
+        fail($sformatf("engine still holds %0d notify credits", notify_depth - notify_held - notify_owed));
+      learn_bound = 0;
+      model.notify_bound = 1000000;
+      for (int i = 0; i < NOTIFY_FIFO_DEPTH; i++)
+        filler.push_back(random_key());
+      learn_keys(filler, 3000);
+      for (int i = 0; i < 6; i++)
+        waiting_keys.push_back(random_key());
+      lookup_all(waiting_keys);
+      step(100);
+      waiting = waiting_keys.size();
+      read_status(engine);
+      if (engine.filter_count != waiting || engine.fifo_count != FREE_ID_DEPTH)
+        fail($sformatf("filter %0d and free-ID FIFO %0d with the notify FIFO full, expected %0d and %0d",
+                       engine.filter_count, engine.fifo_count, waiting, FREE_ID_DEPTH));
+
+      // ONE CREDIT IN EACH PHASE
+      section("one credit in each phase");
+      for (int phase = 0; phase < 4; phase++)
+        credit_to_delete(stored[phase], phase, waiting, word_slots, word_ids);
+
+      // CREDITS RETURNED
+      section("credits returned");
+      notify_credits(CREDITS_FREE);
+      learn_bound = 1500;
+      model.notify_bound = 400;
+      learn_keys(waiting_keys, 4000);
+      settle();
+      foreach (word_slots[i]) begin
+        logic [31:0] word;
+        word = notify_words[word_slots[i]];
+        if (word != notify_word(EVENT_DELETED, word_ids[i]))
+          miss_case($sformatf("case 1, credit in 4k+%0d: the eighth word after it is %s of %h, not DELETED of %h",
+                              i, event_name(word[25:24]), word[19:0], word_ids[i]));
+      end
+      check_counters();
+      check_credits();
+
+      // STEADY MISSES
+      section("steady misses");
+      deletes = word_slots.size();
+      for (int phase = 0; phase < 4; phase++)
+        deletes_in_traffic(stored[4 + phase], phase, deletes);
+      check_credits();
+
+      if (missed_cases > 0)
+        fail($sformatf("%0d cases failed", missed_cases));
+    endtask
+
     // RACES
     // Lookup miss and software insert of one key, offset in cycles
     task automatic miss_and_insert(input logic [103:0] key, input logic [19:0] flow_id, input int offset, output int status);
@@ -2678,14 +3046,17 @@ module fle_tb;
       "software": tests.test_software();
       "credits": tests.test_credits();
       "queue_half_full": tests.test_queue_half_full();
+      "delete_notify": tests.test_delete_notify();
       "races": tests.test_races();
       "resets_alone": tests.test_resets_alone();
       "resets_both": tests.test_resets_both();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
