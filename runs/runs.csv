@@ -64,3 +64,9 @@ R11,39988d0,global route,-77.2,-867.3,-9.3,0,,7253.5,42304,50.3,on C8; resizer's
 R12,39988d0,global route,-29.1,-455.2,-15.8,0,,7243.9,42425,50.3,on C8; hold with buffers and delay cells off setup paths; SRAM thresholds chosen again (3 to RVT; leads 45.9-64.7 late); request key port registers 38-53 ps from mean
 R13,39988d0,detailed route,,,,0,0,7243.9,42425,50.3,on R12; clean after 9 passes in 81 min at 12 threads; markers 26328 > 6972 > 5550 > 290 > 28 > 7 > 7 > 7 > 0; peak 27.9 GB
 E9,39988d0,ECO,10.0,,8.0,,0,,,,on R13: one ECO stage; before repair -59.4 ps setup and -5.8 ps hold on the extracted wires; repair to the margins (figures before its route); 325 changed cells and 776 nets; strip found 6 nets tied off their access points incl. u_engine.decide_word[118] SI; route clean in one session (34 min; 5413 > 912 > 705 > 46 > 1 > 1 > 0)
+P10,d1deb4c,placement,,,,,,6814.5,37764,,make signoff from an empty folder on the mended RTL; synthesis to placement in 5 min
+C9,d1deb4c,clock tree,-3.4,-30.4,-9.1,,,7013.6,41041,49.6,on P10 (43 min); clk port registers 36.4 ps from mean at SS; SRAM leads 27.1-57.9 late; two victim-word leaf buffers moved to their sinks
+R14,d1deb4c,global route,-5.1,-10.9,0.0,0,,7078.5,41786,49.8,on C9 (30 min); port registers 31.5 ps; SRAM leads 37.8-62.4 late and 33.1-53.5 midway
+R15,d1deb4c,detailed route,,,,0,0,7078.5,41786,49.8,on R14; clean after 8 passes in 91 min at 12 threads; markers 25789 > 6444 > 5364 > 457 > 25 > 5 > 5 > 0; peak 27.0 GB
+E10,d1deb4c,ECO,10.3,,8.0,,0,,,,on R15: before repair -29.7 ps setup and -6.6 ps hold; 147 changed cells and 345 nets; strip found 20 nets; route clean in one session (47 min; 2780 > 510 > 433 > 24 > 3 > 3 > 0)
+S22,d1deb4c,sign-off,8.6,0.0,6.1,,0,7085.7,41859,49.2,make signoff on d1deb4c from an empty folder: fle SIGNOFF FAIL on clocks alone (clock-pin slew 89.2 ps at TT on 10 pins of one victim-word leaf); IR 1.01% VDD and 0.99% VSS; own checks and base table pass

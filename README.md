@@ -8,9 +8,9 @@ from the counter block, moving older entries through the recirculation queue whe
 bucket is full. Software inserts, deletes and reads entries over AXI4-Lite. The block is hardened
 flat in ASAP7 at 1.2 GHz, with eight fakeram_256x128 SRAMs in an L-shaped outline.
 
-![Base revision after routing (run S18)](doc/layout.png)
+![Base revision on main after routing (run S22)](doc/layout.png)
 
-The picture is the GDS of the base revision (run S18): the SRAM outlines, the logic cells in grey over
+The picture is the GDS of main's base revision (run S22, RTL d1deb4c): the SRAM outlines, the logic cells in grey over
 the cell rows, and the signal wiring on M4 (orange), M5 (blue), M6 (red) and M7 (green), with the M9
 supply straps as thin lines. Straps below M9 are left out. `make gds` redraws it.
 
@@ -19,10 +19,43 @@ supply straps as thin lines. Straps below M9 are left out. `make gds` redraws it
 | Release | Commit | Runs | State |
 |---|---|---|---|
 | 1.0 | 6892fd6 | S18 to S21 (sign-off), V2 (views) | signed off on both revisions; the base revision is at top-level integration |
-| 1.1 | not yet released | G1, C7, C8, R10 to R13, E9 so far | the back-end chain rebuilt from the clock tree; not signed off |
+| 1.1 | not released | G1, C7, C8, R10 to R13, E9 | the back-end chain rebuilt from the clock tree; deferred while defects are mended |
 
 Release 1.0 stays buildable from its commit: `git checkout 6892fd6` and `make signoff` in an empty
 build folder rebuild both revisions (the ECO stages of that chain take about 7 hours).
+
+## Main since release 1.0
+
+Main carries one RTL mend that no release holds yet. A software delete that waited for a notify
+slot lost every slot freed at edge r-4 to a new insert, so under a steady, legal load with credits
+in that phase a delete waited without bound (design review, F3). Commit d1deb4c mends it in the
+engine, and `+test=delete_notify` fails on release 1.0's RTL (39988d0) in that phase and passes on
+the mend. The specification and the interface now state what the engine does where they differed
+or were silent, and the SRAM figures that rest on its typical view are marked as estimates (SRAM
+timing in doc/integration.rst).
+
+The mend changes the netlist, so main has a new layout, built by `make signoff` on commit d1deb4c
+from an empty build folder with the chain of release 1.1 in progress (runs P10 to S23,
+runs/S22_mended_rtl.rst). The base revision reached its GDS in 3 h 52 min. `signoff run` fails it
+on clock-pin slew alone, which stands in signoff/pending: one leaf buffer of tile 1's victim-word
+gate was left about 35 um from its ten registers by the tree stage, whose move to the sinks is
+judged on placement estimates (89.2 ps at TT, limit 60). The base revision keeps release 1.0's
+pins and SRAMs (`make check-base-table`: 0 of 349 entries differ). Release 1.0's views stand at
+the chip until a release carries the mend.
+
+| Figure | Release 1.0 (S18) | Main (S22) |
+|---|---|---|
+| Setup at SS | +9.7 ps | +8.6 ps, a register path |
+| Hold at FF | +3.5 ps, an SRAM input (estimate) | +6.1 ps, a register path |
+| Clock-pin slew at TT | 48.1 ps (met) | 89.2 ps on 10 pins (limit 60, missed) |
+| `clk` port registers from the mean, SS | 29.9 ps | 30.5 ps (limit 41.7) |
+| IR drop | 2.94% VDD, 0.84% VSS | 1.01% VDD, 0.99% VSS |
+| Power at TT | 98.65 mW | 98.73 mW |
+| Cell area | 7,219.3 um2 | 7,085.7 um2 |
+| SLVT share | 9.3% | 8.6% |
+| Utilization of the L | 49.6% | 49.2% |
+| DRC, LVS, routing | pass | pass |
+| Trimmed revision | SIGNOFF PASS (S19) | @@TRIM@@ |
 
 ## Release 1.0
 
@@ -48,26 +81,26 @@ revision. The stages from synthesis to the slew split were built by make from co
 the runs named above, each from the stage before it, and have not been rebuilt in one pass from an
 empty folder. What stays open is listed under Open items.
 
-## Release 1.1, in progress
+## Release 1.1, deferred
 
 Release 1.1 rebuilds the back-end chain from the clock tree so that each of release 1.0's ECO fixes
-sits in the stage where its cause is, for the trimmed revision's floorplan drop. The RTL stays at
-39988d0, and the outline, pins, SRAM placement and the trimmed revision's ECO stay as they are.
-What has landed so far:
+sits in the stage where its cause is, for the trimmed revision's floorplan drop. It was planned on
+RTL 39988d0, with the outline, pins, SRAM placement and the trimmed revision's ECO as they are, and
+is deferred while defects are mended. What has landed:
 
 | Part | State |
 |---|---|
 | Release 1.0's pins and SRAMs | written to doc/base_1.0.csv by `make base-table` from release 1.0's placed base database (no later stage of 1.0 moves them); `make signoff` compares the final base with it; its bad case runs in `make test` |
 | Tree stage | takes the scan chains' first and last registers as port registers, moves clock buffers to their sinks where clock-pin slew needs it, picks each SRAM clock buffer's net and threshold for a 30 to 70 ps lead by both measures (runs C7, C8) |
 | Global route | balances the port leaf buffers, chooses the SRAM buffers' thresholds again on routed wires, repairs slew and capacitance with the timing at the plan's margins, hold with buffers and delay cells off the setup paths (runs R10 to R12) |
-| ECO | one stage on the routed wires' extraction: the flow SDC read after the SPEF, sizing, threshold swaps and hold repair, one detailed route, threshold swaps on its own extraction; route_eco2, eco_vt, eco_split and eco_port are gone; not yet run on this chain |
+| ECO | one stage on the routed wires' extraction: the flow SDC read after the SPEF, sizing, threshold swaps and hold repair, one detailed route, threshold swaps on its own extraction; route_eco2, eco_vt, eco_split and eco_port are gone (runs E9, S22) |
 | DRT-1231 | the ECO route strips kept nets whose wire ends on a pin away from its access points before routing, in place of release 1.0's strip-and-retry loop; on the 1.1 chain's routed block it found six such nets, `u_engine.decide_word[118]` SI among them, the pin on which release 1.0's ECO route stopped, and the ECO route then finished in one session (run E9) |
-| VDD rail | mended in pdn.tcl (run G1): 25.6 to 3.1 mV on that rail in OpenROAD's analysis of the tree database; sign-off's reading waits for a routed 1.1 database |
+| VDD rail | mended in pdn.tcl (run G1): 25.6 to 3.1 mV on that rail in OpenROAD's analysis of the tree database; sign-off reads 1.01% on VDD and 0.99% on VSS on main's layout (run S22) |
 | Own clock report | fails when an SRAM's lead at SS leaves 30 to 70 ps by either measure; its bad case runs in `make test` |
 | Trimmed revision | its repair reads the flow SDC after the parasitics |
 
 What stays open for 1.1 is listed under Open items. The targets table below gives release 1.0's
-figures, which stand until 1.1 is signed off.
+figures, the figures of the release at the chip. Main's layout is compared with them above.
 
 ## Targets and results
 
@@ -159,24 +192,27 @@ build/ and is rebuilt only when the content of its inputs changes.
 
 ## Open items
 
+Main:
+
+- Clock-pin slew at TT is 89.2 ps on the ten registers of one leaf net behind tile 1's victim-word
+  clock gate (limit 60, run S22, signoff/pending). The tree stage judges its move of a clock buffer
+  to its sinks on placement estimates (over 50 ps at SS), and this buffer stayed about 35 um from
+  its sinks. The fix belongs to the tree stage and has not been made or run.
+- Verilator 5.046 was seen to drop the first of two writes to one bench variable in a task when a
+  loop with waits stands between them. `+test=delete_notify` sets such variables through small
+  tasks of their own; the other runs use the same pattern in places and have not been audited
+  for it.
+- Release 1.0's views stand at the chip; the mended netlist reaches it only with a release.
+
 Release 1.1:
 
-- No run of the 1.1 chain has reached the final stage or sign-off yet. Detailed route of R12
-  finished clean in 81 minutes at 12 threads (run R13), and the ECO stage repaired its wires from
-  -59.4 to +10.0 ps of setup and -5.8 to +8.0 ps of hold at FF before its route, which finished
-  clean in one session of 34 minutes with no DRT-1231 (run E9); its threshold swaps and everything
-  after them had not finished when this landed.
-- Global route leaves the request key's port registers up to 58 ps from the clock's mean at SS
-  (run R12, plan 30 ps, sign-off 41.7 ps). The leaf balancing judged each move on estimates that
-  did not yet hold the moved buffer's new wire; it now routes the moved nets before each estimate,
-  and a probe on C8's database then left one leaf swinging 38 to 40 ps from the mean, since no net
-  within reach arrives early enough. R12 ended at -29.1 ps of setup (request key to hash index) and
-  -15.8 ps of hold at FF (tile 1's victim word), for the ECO stage to repair.
-- `make signoff` from an empty build folder has not run on the 1.1 chain, so its time is not known.
-  The tree stage took 41 minutes and global route 27 at 4 threads (runs C8, R11).
-- Sign-off's IR figure for the mended VDD rail waits for a routed 1.1 database (run G1 measured it
-  with OpenROAD on the tree database).
-- Hand-off views of 1.1 are not written; the views of release 1.0 (run V2) stand.
+- The 1.1 chain has run whole once, on main's mended RTL (runs P10 to S23), and not on RTL
+  39988d0. On RTL 39988d0 global route left the request key's port registers up to 58 ps from the
+  clock's mean at SS (run R12, plan 30 ps, sign-off 41.7 ps); on the mended RTL they stood at
+  31.5 ps after global route and 30.5 ps at sign-off (runs R14, S22), and the probe on C8's
+  database, which left one leaf swinging 38 to 40 ps from the mean, has not been repeated.
+- Clock-pin slew (Main, above) misses on this chain.
+- Hand-off views of a 1.1 release are not written; the views of release 1.0 (run V2) stand.
 
 Release 1.0, still true of its commit:
 
