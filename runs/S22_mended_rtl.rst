@@ -5,7 +5,9 @@ The delete mend of commit d1deb4c changes the engine's netlist, so main needs a 
 ran ``make signoff`` on commit d1deb4c in a build folder that started empty, at the pinned thread
 counts (4, and 12 for detailed routing), with the back-end chain of release 1.1 in progress. The
 flow's inputs are the same on the commits that followed, which change documents and the
-testbench only.
+testbench only. The sign-off's bench, coverage and mutants therefore ran without
+``+test=delete_notify``, which came in commit 5f66f63; on that commit ``make test`` passed with
+99.35% of lines, 98.43% of branches and 29 of 30 and 18 of 20 mutants caught.
 
 Stages
 ------
@@ -85,3 +87,20 @@ delay buffer at (66.9, 122.9) um. The own checks passed on the final database: t
 8 chains of 1,160 and 1,161 flops, the four-state reset run, the SLVT share, and the clock report
 at SS and FF (``clk`` port registers within 20.7 ps of their mean in its measure, SRAM leads
 35.2 to 61.7 ps late and 30.5 to 52.9 ps midway at SS).
+
+Trimmed revision (S23)
+----------------------
+
+The trimmed revision is the ECO on S22's final database. No path through the east pins' nets
+missed, so nothing was resized. Its route's strip found 10 nets tied to a pin away from its
+access points, two of them clock leaves on ``u_filter.pick`` registers, and the route finished in
+one session of 55 minutes (287 > 184 > 181 > 10 > 2 > 2 > 0). ``signoff run
+signoff/fle_trim.toml`` passed 28 checks and failed clocks alone, on the same ten pins (89.2 ps
+at TT). Setup stood at +8.6 ps at SS and hold at +6.2 ps at FF, the IR drop as on the base, and the
+floorplan check read 51.3% of the trimmed L. The kept edges passed (143 south, 106 north and 22 west
+pins identical, 68 east pins moved 15.42 um west in order) and the own checks passed. The views
+of both revisions were written.
+
+The whole ``make signoff`` took 5 h 07 min, 7 min over the five hours that release 1.1 aims at,
+with 2 h 22 min in the base revision's two detailed routes (91 and 51 min) and 55 min in the
+trimmed revision's strip route, which ran beside the base's sign-off.

@@ -70,3 +70,4 @@ R14,d1deb4c,global route,-5.1,-10.9,0.0,0,,7078.5,41786,49.8,on C9 (30 min); por
 R15,d1deb4c,detailed route,,,,0,0,7078.5,41786,49.8,on R14; clean after 8 passes in 91 min at 12 threads; markers 25789 > 6444 > 5364 > 457 > 25 > 5 > 5 > 0; peak 27.0 GB
 E10,d1deb4c,ECO,10.3,,8.0,,0,,,,on R15: before repair -29.7 ps setup and -6.6 ps hold; 147 changed cells and 345 nets; strip found 20 nets; route clean in one session (47 min; 2780 > 510 > 433 > 24 > 3 > 3 > 0)
 S22,d1deb4c,sign-off,8.6,0.0,6.1,,0,7085.7,41859,49.2,make signoff on d1deb4c from an empty folder: fle SIGNOFF FAIL on clocks alone (clock-pin slew 89.2 ps at TT on 10 pins of one victim-word leaf); IR 1.01% VDD and 0.99% VSS; own checks and base table pass
+S23,d1deb4c,sign-off,8.6,0.0,6.2,,0,7085.7,41859,51.3,same make signoff: trim on S22 (no repair; strip route clean in one session of 55 min: 287 > 184 > 181 > 10 > 2 > 2 > 0); fle_trim SIGNOFF FAIL on clocks alone (the same 10 pins); kept edges and own checks pass; make signoff 5 h 07 min

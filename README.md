@@ -36,7 +36,8 @@ timing in doc/integration.rst).
 
 The mend changes the netlist, so main has a new layout, built by `make signoff` on commit d1deb4c
 from an empty build folder with the chain of release 1.1 in progress (runs P10 to S23,
-runs/S22_mended_rtl.rst). The base revision reached its GDS in 3 h 52 min. `signoff run` fails it
+runs/S22_mended_rtl.rst). The base revision reached its GDS in 3 h 52 min, and the whole `make signoff`, both revisions
+with views and checks, took 5 h 07 min. `signoff run` fails it
 on clock-pin slew alone, which stands in signoff/pending: one leaf buffer of tile 1's victim-word
 gate was left about 35 um from its ten registers by the tree stage, whose move to the sinks is
 judged on placement estimates (89.2 ps at TT, limit 60). The base revision keeps release 1.0's
@@ -55,7 +56,7 @@ the chip until a release carries the mend.
 | SLVT share | 9.3% | 8.6% |
 | Utilization of the L | 49.6% | 49.2% |
 | DRC, LVS, routing | pass | pass |
-| Trimmed revision | SIGNOFF PASS (S19) | @@TRIM@@ |
+| Trimmed revision | SIGNOFF PASS (S19) | fails on the same 10 clock pins alone; setup +8.6 ps, hold +6.2 ps, 51.3% of the L, kept edges pass (S23) |
 
 ## Release 1.0
 
