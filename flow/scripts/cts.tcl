@@ -97,11 +97,14 @@ puts "$repeaters clock repeaters added"
 report_clock_arrivals $corners
 
 # CLOCK BUFFERS AT THEIR SINKS
-# Run S4 read 76.6 ps of clock-pin slew at TT (limit 60) on tile 1's access word: the tree had left the net's
-# BUFx8 about 40 um from its 14 registers. A clock buffer whose sinks are all registers and see over 50 ps of
-# slew at SS on placement parasitics moves to their centroid, which takes the wire to its input side, where the
-# driver is stronger.
+# The tree builder leaves some leaf buffers far from their registers. Run S22 found tile 1's victim-word leaves
+# and tile 3's access leaves 38 to 52 um from their sinks' centroid; one of them, 44 um from ten registers, read
+# 89.2 ps of clock-pin slew at TT once routed (limit 60), where placement parasitics gave it 46 ps at TT. Every
+# leaf within 27 um of its sinks routed under 53 ps. A clock buffer that drives registers moves to its sinks'
+# centroid when it stands over 20 um from it, or when one of its registers sees over 50 ps at SS (run S4), which
+# takes the long wire to its input side, where the driver is stronger.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set leaf_distance 20.0
 set moved_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -115,34 +118,40 @@ foreach net [$block getNets] {
   set sum_x 0.0
   set sum_y 0.0
   set sinks 0
-  set registers_only 1
+  set registers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]
-        || [string match ICG* [[$inst getMaster] getName]]} {
-      set registers_only 0
-      break
-    }
-    set slew [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
-    set worst [expr {max($worst, $slew)}]
     lassign [pin_xy $iterm] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr sinks
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match BUF* $master] || [string match ICG* $master]} {
+      continue
+    }
+    set slew [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+    incr registers
   }
-  if {!$registers_only || !$sinks || $worst <= 50.0} {
+  if {!$registers} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  lassign [pin_xy $driver] was_x was_y
+  set distance [span [list $was_x $was_y] [list $centre_x $centre_y]]
+  if {$distance <= $leaf_distance && $worst <= 50.0} {
     continue
   }
   set inst [$driver getInst]
-  set x [ord::microns_to_dbu [expr {$sum_x / $sinks}]]
-  set y [ord::microns_to_dbu [expr {$sum_y / $sinks}]]
-  lassign [pin_xy $driver] was_x was_y
+  set x [ord::microns_to_dbu $centre_x]
+  set y [ord::microns_to_dbu $centre_y]
   $inst setLocation $x [expr {$y - $y % $row_height}]
-  puts [format "%s moved from (%.1f, %.1f) to its %d sinks' centroid (%.1f, %.1f), worst sink slew %.1f ps at SS" \
-    [$inst getName] $was_x $was_y $sinks [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $worst]
+  puts [format "%s moved %.1f um from (%.1f, %.1f) to its %d sinks' centroid (%.1f, %.1f), %d registers, worst %.1f ps at SS" \
+    [$inst getName] $distance $was_x $was_y $sinks $centre_x $centre_y $registers $worst]
   incr moved_buffers
 }
 puts "$moved_buffers clock buffers moved to their sinks"
