@@ -56,13 +56,8 @@ for it.
 From here on an RTL change needs a reason from a report, a review finding or a failing test, and
 names it in its commit.
 
-One such change followed, in commit d1deb4c. A software delete that waited for a notify slot
-took its filter step at edge r-4 only with a slot free, while a new insert judged the slot at edge
-r-3, so every slot freed at edge r-4 went to the new insert. Under a steady, legal load that frees
-every slot in that phase, a delete waited without bound, and so did a delete of a pending,
-unstarted key, which needs no slot. The delete now takes its step at every slot and starts its
-pass at edge r-3 when a slot is free there (Priority of the maintenance slot). ``+test=delete_notify``
-fails on 39988d0 and passes on d1deb4c. Release 1.0 is built from 39988d0.
+Main's RTL carries the change of the design review's row F3 (commit d1deb4c), which no release
+holds yet. Release 1.0 is built from 39988d0.
 
 Table and word
 --------------

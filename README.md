@@ -23,15 +23,14 @@ supply straps as thin lines. Straps below M9 are left out. `make gds` redraws it
 
 Release 1.0 stays buildable from its commit: `git checkout 6892fd6` and `make signoff` in an empty
 build folder rebuild both revisions (the ECO stages of that chain take about 7 hours).
+Its ECO rounds run there from flow/scripts; eco/release_1.0/ keeps copies of them on main, outside
+the build and CI, which run only at that commit.
 
 ## Main since release 1.0
 
-Main carries one RTL mend that no release holds yet. A software delete that waited for a notify
-slot lost every slot freed at edge r-4 to a new insert, so under a steady, legal load with credits
-in that phase a delete waited without bound (design review, F3). Commit d1deb4c mends it in the
-engine, and `+test=delete_notify` fails on release 1.0's RTL (39988d0) in that phase and passes on
-the mend. The specification and the interface now state what the engine does where they differed
-or were silent, and the SRAM figures that rest on its typical view are marked as estimates (SRAM
+Main's RTL carries the change of the design review's row F3 (commit d1deb4c), which no release
+holds yet. The specification and the interface state what the engine does where they differed or
+were silent, and the SRAM figures that rest on its typical view are marked as estimates (SRAM
 timing in doc/integration.rst).
 
 The mend changes the netlist, so main has a new layout, built by `make signoff` on commit d1deb4c
@@ -94,7 +93,7 @@ is deferred while defects are mended. What has landed:
 | Release 1.0's pins and SRAMs | written to doc/base_1.0.csv by `make base-table` from release 1.0's placed base database (no later stage of 1.0 moves them); `make signoff` compares the final base with it; its bad case runs in `make test` |
 | Tree stage | takes the scan chains' first and last registers as port registers, moves clock buffers to their sinks where clock-pin slew needs it, picks each SRAM clock buffer's net and threshold for a 30 to 70 ps lead by both measures (runs C7, C8) |
 | Global route | balances the port leaf buffers, chooses the SRAM buffers' thresholds again on routed wires, repairs slew and capacitance with the timing at the plan's margins, hold with buffers and delay cells off the setup paths (runs R10 to R12) |
-| ECO | one stage on the routed wires' extraction: the flow SDC read after the SPEF, sizing, threshold swaps and hold repair, one detailed route, threshold swaps on its own extraction; route_eco2, eco_vt, eco_split and eco_port are gone (runs E9, S22) |
+| ECO | one stage on the routed wires' extraction: the flow SDC read after the SPEF, sizing, threshold swaps and hold repair, one detailed route, threshold swaps on its own extraction; release 1.0's route_eco, route_eco2, eco_vt, eco_split and eco_port are out of the flow, kept in eco/release_1.0/ (runs E9, S22) |
 | DRT-1231 | the ECO route strips kept nets whose wire ends on a pin away from its access points before routing, in place of release 1.0's strip-and-retry loop; on the 1.1 chain's routed block it found six such nets, `u_engine.decide_word[118]` SI among them, the pin on which release 1.0's ECO route stopped, and the ECO route then finished in one session (run E9) |
 | VDD rail | mended in pdn.tcl (run G1): 25.6 to 3.1 mV on that rail in OpenROAD's analysis of the tree database; sign-off reads 1.01% on VDD and 0.99% on VSS on main's layout (run S22) |
 | Own clock report | fails when an SRAM's lead at SS leaves 30 to 70 ps by either measure; its bad case runs in `make test` |
@@ -188,7 +187,7 @@ build/ and is rebuilt only when the content of its inputs changes.
 | scripts/ | the project's own checks and small generators |
 | tests/ | benches and bad cases of the own checks |
 | doc/ | specification, interface, design review, models and integration notes |
-| eco/ | the trimmed revision's ECO stages |
+| eco/ | the trimmed revision's ECO stages; eco/release_1.0/ keeps release 1.0's ECO rounds on the routed database (route_eco, route_eco2, eco_vt, eco_split, eco_port), which run at commit 6892fd6, whose flow/backend.mk calls them from flow/scripts; main's build and CI call none of them |
 | runs/ | the run table and the records of runs that decided something |
 
 ## Open items
