@@ -91,6 +91,19 @@ signoff: build/fle/base/final.gds
 	wait $$trim_views || status=1; tail -n 5 build/checks/views_trim.log; \
 	exit $$status
 
+# FIGURES FOR THE INTEGRATION NOTES
+# Least slack by SRAM at SS and FF on sign-off's extraction of the base revision, and the Liberty views' arcs.
+.PHONY: sram-margins view-arcs
+sram-margins:
+	set -o pipefail; for corner in SS FF; do \
+		FLE_CORNER=$$corner FLE_CHECK_DB=$(FINAL_DB) FLE_CHECK_SPEF=build/signoff/fle/parasitics/$$corner.spef \
+			openroad -no_init -threads 4 -exit scripts/sram_margins.tcl | sed -n '/^SRAM margins/,$$p' || exit 1; \
+	done
+
+view-arcs:
+	python3 scripts/view_arcs.py build/handoff/base/fle_top_SS.lib build/handoff/base/fle_top_TT.lib \
+		build/handoff/base/fle_top_FF.lib build/handoff/trim/fle_top_SS.lib
+
 # The release runs of the sign-off command on both revisions, after make signoff.
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/fle-release; \
