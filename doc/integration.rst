@@ -12,7 +12,10 @@ trimmed revision gives the east strip of the south leg to the counter block, and
 revision at the next floorplan drop.
 
 Measured figures below carry the run they come from: S18 and S19 are the sign-off runs of release
-1.0 on the base and the trimmed revision, V2 the hand-off views of both.
+1.0 on the base and the trimmed revision, V2 the hand-off views of both. Release 1.0's views are
+the ones at the chip. Main's layout, which carries the RTL change of the design review's row F3
+and no release yet, was signed off in runs S24 (base) and S25 (trimmed), and its views were
+written in run V3; where its figures differ they stand beside release 1.0's.
 
 Hand-off views
 --------------
@@ -76,22 +79,29 @@ and a real macro must be checked against it.
 
 The block of release 1.0 was closed against these values. Margins are the least slacks over the
 eight SRAMs on the final database of run E8 (the database of runs S18 and S19), with the ``func``
-SDC read after the SPEF.
+SDC read after the SPEF. Main's margins come from ``make sram-margins`` on the final database of
+run S24, one corner a session on sign-off's extraction, with the ``func`` SDC read after the SPEF.
 
-====================  =========  ========  ========  ===============================================
-SRAM figure           Typical    At SS     At FF     Least margin (release 1.0)
-====================  =========  ========  ========  ===============================================
-clock to output       218 ps     239.8 ps  196.2 ps  read setup +62.0 ps at SS (tile 0 bank 0); hold
-                                                     from the outputs at FF not measured
-input setup           50 ps      50 ps     50 ps     +126.8 ps at SS (tile 3 bank 0)
-input hold            50 ps      50 ps     50 ps     +79.9 ps at SS and +3.5 ps at FF (tile 3 bank 0)
-====================  =========  ========  ========  ===============================================
+====================  =========  ========  ========  ================================  ================================
+SRAM figure           Typical    At SS     At FF     Least margin (release 1.0)        Least margin (main, run S24)
+====================  =========  ========  ========  ================================  ================================
+clock to output       218 ps     239.8 ps  196.2 ps  read setup +62.0 ps at SS (tile   read setup +9.1 ps at SS (tile 1
+                                                     0 bank 0); hold from the outputs  bank 0); hold from the outputs
+                                                     at FF not measured                +151.4 ps at FF (tile 0 bank 1)
+input setup           50 ps      50 ps     50 ps     +126.8 ps at SS (tile 3 bank 0)   +222.4 ps at SS (tile 3 bank 0)
+input hold            50 ps      50 ps     50 ps     +79.9 ps at SS and +3.5 ps at FF  +57.3 ps at SS (tile 1 bank 0)
+                                                     (tile 3 bank 0)                   and +6.1 ps at FF (tile 3 bank 0)
+====================  =========  ========  ========  ================================  ================================
 
-A real SRAM therefore fits the base revision if, as the chip times it with its own derates, its
-clock to output at SS is at most 301.8 ps, its input setup at SS at most 176.8 ps and its input
-hold at FF at most 53.5 ps, with its clock pin's arrival as the block gives it. A clock to output that spread like the kit's cells (about 307 ps at
-SS) would miss the read setup by about 5 ps. The trimmed revision keeps the base's SRAM
-placement and clock buffers, and its least input hold at FF is +3.4 ps (run S19).
+A real SRAM therefore fits release 1.0's base revision if, as the chip times it with its own
+derates, its clock to output at SS is at most 301.8 ps, its input setup at SS at most 176.8 ps and
+its input hold at FF at most 53.5 ps, with its clock pin's arrival as the block gives it. A clock
+to output that spread like the kit's cells (about 307 ps at SS) would miss the read setup by about
+5 ps. On main's layout the limits are 248.9 ps, 272.4 ps and 56.1 ps, and its clock to output at
+FF must stay above 44.8 ps. The read setup of main leaves only 9.1 ps beyond the derated typical
+view, so an SRAM spread like the kit's cells would miss it by about 58 ps. The trimmed revision
+keeps the base's SRAM placement and clock buffers, and its least input hold at FF is +3.4 ps
+(run S19) in release 1.0 and +6.1 ps (run S25) on main.
 
 Clocks
 ------
@@ -108,17 +118,18 @@ The block's two trees are balanced to each other, and the port registers of each
 30 ps of that clock's mean arrival. The chip balances its own tree against the latency that the
 Liberty views give.
 
-==============  ==========================  ==========================
-Clock           Mean latency at SS (ps)     Mean latency at FF (ps)
-==============  ==========================  ==========================
-``clk``         338                         202
-``axi_clk``     339                         206
-==============  ==========================  ==========================
+==============  ==============  ==============  ==============  ==============
+Clock           SS, release     FF, release     SS, main        FF, main
+                1.0 (ps)        1.0 (ps)        (S24, ps)       (S24, ps)
+==============  ==============  ==============  ==============  ==============
+``clk``         338             202             338             201
+``axi_clk``     339             206             342             204
+==============  ==============  ==============  ==============  ==============
 
 The latencies are from the port to the mean of the clock's registers (final stage's tree report,
-run S18; the trimmed revision's are within 1 ps of them, run S19). The ``clk`` port
-registers stand within 14.0 ps of their mean at SS in the own clock report, and sign-off's clocks
-check passes on both revisions.
+run S18; the trimmed revision's are within 1 ps of them, run S19; main's from run S24). The
+``clk`` port registers stand within 14.0 ps of their mean at SS in the own clock report (25.0 ps on
+main, run S24), and sign-off's clocks check passes on both revisions of both layouts.
 
 Arcs of the Liberty views at the smallest load and slew of each table (run V2):
 
@@ -130,6 +141,18 @@ Arc (ps)                           SS        TT        FF        trimmed, SS
 ``axi_clk`` to ``s_axi_rvalid``    479.4     347.4     271.4     479.2
 ``req_valid`` setup                88.6      48.5      30.4      88.7
 ``req_valid`` hold                 152.1     127.3     112.9     152.0
+=================================  ========  ========  ========  ==============
+
+Main's views (run V3, ``make view-arcs``):
+
+=================================  ========  ========  ========  ==============
+Arc (ps)                           SS        TT        FF        trimmed, SS
+=================================  ========  ========  ========  ==============
+``clk`` to ``res_valid`` rise      443.9     330.8     266.3     443.8
+``clk`` to ``ntf_valid`` rise      465.5     341.5     271.0     464.4
+``axi_clk`` to ``s_axi_rvalid``    539.3     387.9     302.9     539.2
+``req_valid`` setup                69.0      44.9      36.3      69.1
+``req_valid`` hold                 162.5     131.2     112.5     162.4
 =================================  ========  ========  ========  ==============
 
 Resets
@@ -205,14 +228,14 @@ chain changes clock tree. The reset synchronizers and the SRAMs are not on the c
 flop passes its scan data on inverted and the lockup latches do not invert, so a chain with an odd
 number of flops returns its pattern complemented.
 
-==============================  ======================================
-Figure (runs S18, S19)          Value
-==============================  ======================================
-scan flops                      9,287
-chain 0                         1,160 flops, pattern returned as is
-chains 1 to 7                   1,161 flops each, pattern complemented
-lockup latches                  265
-==============================  ======================================
+==============================  ======================================  ==========================
+Figure                          Release 1.0 (runs S18, S19)             Main (runs S24, S25)
+==============================  ======================================  ==========================
+scan flops                      9,287                                   9,287
+chain 0                         1,160 flops, pattern returned as is     the same
+chains 1 to 7                   1,161 flops each, pattern complemented  the same
+lockup latches                  265                                     247
+==============================  ======================================  ==========================
 
 The chain lengths come from scan insertion after placement and are recorded in runs/. The scan
 flush of ``make checks`` shifts a pattern through every chain of the final netlist.
@@ -230,12 +253,13 @@ every strap fed over its whole length. A drop in the chip's grid up to those str
 so the chip must budget it separately from our 3%. Fewer or point-like connections raise our own
 share, and that case has not been measured.
 
-==============================  ======================================
-Figure (run S18)                Value
-==============================  ======================================
-power, workload at TT           98.7 mW, of which 75.0 mW in the SRAMs
-static IR drop                  2.94% on VDD, 0.84% on VSS
-==============================  ======================================
+==============================  ==============================  ==============================
+Figure                          Release 1.0 (run S18)           Main (run S24)
+==============================  ==============================  ==============================
+power, workload at TT           98.7 mW, of which 75.0 mW in    98.7 mW, of which 75.0 mW in
+                                the SRAMs                       the SRAMs
+static IR drop                  2.94% on VDD, 0.84% on VSS      1.03% on VDD, 1.01% on VSS
+==============================  ==============================  ==============================
 
 Pins
 ----
@@ -304,4 +328,6 @@ others:
 Both revisions keep the same clocks, resets, scan chains and port budgets. In release 1.0 the
 trimmed revision's ECO resized no cell and added none, since no path through the east nets came
 near a miss (run X2), so its netlist equals the base's; its SPEF and Liberty differ in the east
-nets only (the ``ntf_valid`` arc is 0.9 ps shorter at SS, run V2).
+nets only (the ``ntf_valid`` arc is 0.9 ps shorter at SS, run V2). The same holds on main's layout: the
+ECO found no path near a miss (run S25), and the ``ntf_valid`` arc is 1.1 ps shorter at SS (run
+V3).

@@ -104,3 +104,6 @@ of both revisions were written.
 The whole ``make signoff`` took 5 h 07 min, 7 min over the five hours that release 1.1 aims at,
 with 2 h 22 min in the base revision's two detailed routes (91 and 51 min) and 55 min in the
 trimmed revision's strip route, which ran beside the base's sign-off.
+
+Commit dbf8da5 made the tree stage's fix, judged on distance (runs C10 to S25,
+runs/S24_tree_leaves.rst).

@@ -71,3 +71,10 @@ R15,d1deb4c,detailed route,,,,0,0,7078.5,41786,49.8,on R14; clean after 8 passes
 E10,d1deb4c,ECO,10.3,,8.0,,0,,,,on R15: before repair -29.7 ps setup and -6.6 ps hold; 147 changed cells and 345 nets; strip found 20 nets; route clean in one session (47 min; 2780 > 510 > 433 > 24 > 3 > 3 > 0)
 S22,d1deb4c,sign-off,8.6,0.0,6.1,,0,7085.7,41859,49.2,make signoff on d1deb4c from an empty folder: fle SIGNOFF FAIL on clocks alone (clock-pin slew 89.2 ps at TT on 10 pins of one victim-word leaf); IR 1.01% VDD and 0.99% VSS; own checks and base table pass
 S23,d1deb4c,sign-off,8.6,0.0,6.2,,0,7085.7,41859,51.3,same make signoff: trim on S22 (no repair; strip route clean in one session of 55 min: 287 > 184 > 181 > 10 > 2 > 2 > 0); fle_trim SIGNOFF FAIL on clocks alone (the same 10 pins); kept edges and own checks pass; make signoff 5 h 07 min
+C10,d1deb4c,clock tree,-4.0,-37.1,-9.1,,,7006.3,40971,49.6,make signoff on flow dbf8da5 from P10's placement (47 min); 19 clock buffers that drive registers moved to their sinks' centroid (20 to 51 um); clk port registers 31.5 ps from mean at SS; SRAM leads 27.0-58.4 late
+R16,d1deb4c,global route,-4.6,-7.7,-7.1,0,,7067.2,41662,49.8,on C10 (63 min); port leaf balancing swung port_leaf_16 between two nets for all 60 rounds; port registers 38.8 ps; SRAM leads 39.1-63.8 late and 34.4-57.3 midway; worst register clock pin 52.8 ps at TT on global routes
+R17,d1deb4c,detailed route,,,,0,0,7067.2,41662,49.8,on R16; clean after 9 passes in 114 min at 12 threads; markers 26345 > 6447 > 5500 > 444 > 85 > 44 > 17 > 17 > 0; peak 27.7 GB
+E11,d1deb4c,ECO,10.2,,8.0,,0,,,,on R17: before repair -54.9 ps setup and -8.3 ps hold; 170 changed cells and 399 nets; strip found 25 nets; route clean in one session (62 min; 2474 > 530 > 468 > 25 > 7 > 7 > 0)
+S24,d1deb4c,sign-off,7.6,0.0,6.1,,0,7075.6,41761,49.2,make signoff on flow dbf8da5: fle failed clocks on the four stale pending rows alone; with signoff/pending empty signoff run from the checkout gave SIGNOFF PASS; clock-pin slew 55.0 ps at TT; IR 1.03% VDD and 1.01% VSS; own checks and base table pass
+S25,d1deb4c,sign-off,7.6,0.0,6.1,,0,7075.6,41761,51.2,same make signoff: trim on S24 (no repair; strip route clean in one session of 64 min: 216 > 189 > 190 > 9 > 2 > 2 > 0); signoff run from the checkout gave SIGNOFF PASS on fle_trim; kept edges and own checks pass; make signoff 6 h 20 min from the tree stage
+V3,d1deb4c,views,,,,,,,,,make views on the final databases of S24 and S25 in the same make signoff: GDS LEF netlist Liberty and SPEF for SS TT FF and SDC for func and shift

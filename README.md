@@ -8,9 +8,9 @@ from the counter block, moving older entries through the recirculation queue whe
 bucket is full. Software inserts, deletes and reads entries over AXI4-Lite. The block is hardened
 flat in ASAP7 at 1.2 GHz, with eight fakeram_256x128 SRAMs in an L-shaped outline.
 
-![Base revision on main after routing (run S22)](doc/layout.png)
+![Base revision on main after routing (run S24)](doc/layout.png)
 
-The picture is the GDS of main's base revision (run S22, RTL d1deb4c): the SRAM outlines, the logic cells in grey over
+The picture is the GDS of main's base revision (run S24, commit dbf8da5): the SRAM outlines, the logic cells in grey over
 the cell rows, and the signal wiring on M4 (orange), M5 (blue), M6 (red) and M7 (green), with the M9
 supply straps as thin lines. Straps below M9 are left out. `make gds` redraws it.
 
@@ -33,29 +33,31 @@ holds yet. The specification and the interface state what the engine does where 
 were silent, and the SRAM figures that rest on its typical view are marked as estimates (SRAM
 timing in doc/integration.rst).
 
-The mend changes the netlist, so main has a new layout, built by `make signoff` on commit d1deb4c
-from an empty build folder with the chain of release 1.1 in progress (runs P10 to S23,
-runs/S22_mended_rtl.rst). The base revision reached its GDS in 3 h 52 min, and the whole `make signoff`, both revisions
-with views and checks, took 5 h 07 min. `signoff run` fails it
-on clock-pin slew alone, which stands in signoff/pending: one leaf buffer of tile 1's victim-word
-gate was left about 35 um from its ten registers by the tree stage, whose move to the sinks is
-judged on placement estimates (89.2 ps at TT, limit 60). The base revision keeps release 1.0's
-pins and SRAMs (`make check-base-table`: 0 of 349 entries differ). Release 1.0's views stand at
-the chip until a release carries the mend.
+Main's layout of both revisions comes from `make signoff` on commit dbf8da5, whose tree stage
+moves every clock buffer that drives registers to its sinks' centroid when it stands over 20 um
+from it (runs C10 to S25, runs/S24_tree_leaves.rst). `signoff run` gives SIGNOFF PASS on `fle`
+(run S24) and on `fle_trim` (run S25), with signoff/pending empty; the own checks and the
+kept-edge comparison pass on both, and the base revision keeps release 1.0's pins and SRAMs
+(`make check-base-table`: 0 of 349 entries differ). The hand-off views of both revisions are
+written (run V3); release 1.0's views stand at the chip until a release carries main. The run
+began at the tree stage on run P10's placement, whose inputs are unchanged, and reached the base
+GDS in 4 h 58 min; both sign-off runs of record ran again on its build from the checkout once the
+four rows of the old miss had left signoff/pending.
 
-| Figure | Release 1.0 (S18) | Main (S22) |
+| Figure | Release 1.0 (S18) | Main (S24) |
 |---|---|---|
-| Setup at SS | +9.7 ps | +8.6 ps, a register path |
-| Hold at FF | +3.5 ps, an SRAM input (estimate) | +6.1 ps, a register path |
-| Clock-pin slew at TT | 48.1 ps (met) | 89.2 ps on 10 pins (limit 60, missed) |
-| `clk` port registers from the mean, SS | 29.9 ps | 30.5 ps (limit 41.7) |
-| IR drop | 2.94% VDD, 0.84% VSS | 1.01% VDD, 0.99% VSS |
+| Setup at SS | +9.7 ps | +7.6 ps, a register path |
+| Hold at FF | +3.5 ps, an SRAM input (estimate) | +6.1 ps, an SRAM input of tile 3 (estimate) |
+| Clock-pin slew at TT | 48.1 ps (met) | 55.0 ps (limit 60, met) |
+| `clk` port registers from the mean, SS | 29.9 ps | 26.5 ps (limit 41.7) |
+| IR drop | 2.94% VDD, 0.84% VSS | 1.03% VDD, 1.01% VSS |
 | Power at TT | 98.65 mW | 98.73 mW |
-| Cell area | 7,219.3 um2 | 7,085.7 um2 |
-| SLVT share | 9.3% | 8.6% |
+| Cell area | 7,219.3 um2 | 7,075.6 um2 |
+| SLVT share | 9.3% | 8.8% |
 | Utilization of the L | 49.6% | 49.2% |
+| SRAM read setup at SS (estimate) | +62.0 ps (E8) | +9.1 ps, tile 1 bank 0 |
 | DRC, LVS, routing | pass | pass |
-| Trimmed revision | SIGNOFF PASS (S19) | fails on the same 10 clock pins alone; setup +8.6 ps, hold +6.2 ps, 51.3% of the L, kept edges pass (S23) |
+| Trimmed revision | SIGNOFF PASS (S19) | SIGNOFF PASS (S25); setup +7.6 ps, hold +6.1 ps, clock-pin slew 55.0 ps, 51.2% of the L, kept edges pass |
 
 ## Release 1.0
 
@@ -91,11 +93,11 @@ is deferred while defects are mended. What has landed:
 | Part | State |
 |---|---|
 | Release 1.0's pins and SRAMs | written to doc/base_1.0.csv by `make base-table` from release 1.0's placed base database (no later stage of 1.0 moves them); `make signoff` compares the final base with it; its bad case runs in `make test` |
-| Tree stage | takes the scan chains' first and last registers as port registers, moves clock buffers to their sinks where clock-pin slew needs it, picks each SRAM clock buffer's net and threshold for a 30 to 70 ps lead by both measures (runs C7, C8) |
+| Tree stage | takes the scan chains' first and last registers as port registers, moves every clock buffer that drives registers to its sinks' centroid when it stands over 20 um from it or a register sees over 50 ps at SS, picks each SRAM clock buffer's net and threshold for a 30 to 70 ps lead by both measures (runs C7, C8, C10) |
 | Global route | balances the port leaf buffers, chooses the SRAM buffers' thresholds again on routed wires, repairs slew and capacitance with the timing at the plan's margins, hold with buffers and delay cells off the setup paths (runs R10 to R12) |
 | ECO | one stage on the routed wires' extraction: the flow SDC read after the SPEF, sizing, threshold swaps and hold repair, one detailed route, threshold swaps on its own extraction; release 1.0's route_eco, route_eco2, eco_vt, eco_split and eco_port are out of the flow, kept in eco/release_1.0/ (runs E9, S22) |
 | DRT-1231 | the ECO route strips kept nets whose wire ends on a pin away from its access points before routing, in place of release 1.0's strip-and-retry loop; on the 1.1 chain's routed block it found six such nets, `u_engine.decide_word[118]` SI among them, the pin on which release 1.0's ECO route stopped, and the ECO route then finished in one session (run E9) |
-| VDD rail | mended in pdn.tcl (run G1): 25.6 to 3.1 mV on that rail in OpenROAD's analysis of the tree database; sign-off reads 1.01% on VDD and 0.99% on VSS on main's layout (run S22) |
+| VDD rail | mended in pdn.tcl (run G1): 25.6 to 3.1 mV on that rail in OpenROAD's analysis of the tree database; sign-off reads 1.03% on VDD and 1.01% on VSS on main's layout (run S24) |
 | Own clock report | fails when an SRAM's lead at SS leaves 30 to 70 ps by either measure; its bad case runs in `make test` |
 | Trimmed revision | its repair reads the flow SDC after the parasitics |
 
@@ -160,6 +162,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and ImageMagick's `c
 | `make check-base-table` | the base revision's pins and SRAMs against release 1.0's table, doc/base_1.0.csv (`make base-table BASE_TABLE_SOURCE=DB` writes it) |
 | `make signoff` | both revisions to GDS and views, `signoff run` and the own checks on both, and the kept-edge comparison (outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | `signoff run --release` on both revisions, after `make signoff` |
+| `make sram-margins`, `make view-arcs` | the least slack by SRAM at SS and FF on sign-off's extraction of the base revision, and the hand-off Liberty views' arcs, for doc/integration.rst (after `make signoff`) |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 | `make checks` | scan flush through every chain, four-state reset run, SLVT share, clock report |
 | `make doc/placement.png` | the placement picture |
@@ -194,24 +197,32 @@ build/ and is rebuilt only when the content of its inputs changes.
 
 Main:
 
-- Clock-pin slew at TT is 89.2 ps on the ten registers of one leaf net behind tile 1's victim-word
-  clock gate (limit 60, run S22, signoff/pending). The tree stage judges its move of a clock buffer
-  to its sinks on placement estimates (over 50 ps at SS), and this buffer stayed about 35 um from
-  its sinks. The fix belongs to the tree stage and has not been made or run.
+- The port leaf balancing at global route swung one buffer (`port_leaf_16`) between two nets,
+  34.8 and 38.6 ps from the clock's mean, for all its 60 rounds and kept the last (run R16). The
+  `clk` port registers left global route 38.8 ps from the mean at SS (plan 30, sign-off 41.7) and
+  stood at 26.5 ps at sign-off (run S24). The balancing keeps no record of the nets it tried; it
+  has not been changed.
+- Clock-pin slew at TT is 55.0 ps on a filter key leaf (limit 60, run S24), 5 ps inside the
+  limit; the leaf's buffer stands 8 um from its 15 registers, so the tree stage's move does not
+  apply to it.
 - Verilator 5.046 was seen to drop the first of two writes to one bench variable in a task when a
   loop with waits stands between them. `+test=delete_notify` sets such variables through small
   tasks of their own; the other runs use the same pattern in places and have not been audited
   for it.
-- Release 1.0's views stand at the chip; the mended netlist reaches it only with a release.
+- Release 1.0's views stand at the chip; main's netlist and views (run V3) reach it only with a
+  release.
+- The SRAM read setup at SS on main's layout is +9.1 ps on tile 1 bank 0, an estimate on the
+  SRAM's typical view derated 10% (release 1.0: +62.0 ps; run S22: +12.5 ps). A real SRAM must
+  then have a clock to output of at most 248.9 ps at SS (doc/integration.rst, SRAM timing).
 
 Release 1.1:
 
-- The 1.1 chain has run whole once, on main's mended RTL (runs P10 to S23), and not on RTL
-  39988d0. On RTL 39988d0 global route left the request key's port registers up to 58 ps from the
-  clock's mean at SS (run R12, plan 30 ps, sign-off 41.7 ps); on the mended RTL they stood at
-  31.5 ps after global route and 30.5 ps at sign-off (runs R14, S22), and the probe on C8's
-  database, which left one leaf swinging 38 to 40 ps from the mean, has not been repeated.
-- Clock-pin slew (Main, above) misses on this chain.
+- The 1.1 chain has run whole on main's RTL only (runs P10 to S23, and from the tree stage in
+  runs C10 to S25), not on RTL 39988d0. On RTL 39988d0 global route left the request key's port
+  registers up to 58 ps from the clock's mean at SS (run R12, plan 30 ps, sign-off 41.7 ps); on
+  main's RTL they stood at 31.5 and 38.8 ps after global route and 30.5 and 26.5 ps at sign-off
+  (runs R14, S22, R16, S24). The swing of one port leaf buffer (Main, above) was seen on C8's
+  database and again in run R16.
 - Hand-off views of a 1.1 release are not written; the views of release 1.0 (run V2) stand.
 
 Release 1.0, still true of its commit:
